@@ -85,3 +85,9 @@ max = 3
 [[goal]]
 figure = "bench_shared_hit_latency_cycles"
 max = 7
+
+# outline at 52% starting utilization of the frozen netlist (49,418.7 um2 as first routed), with 1% for the
+# changes that closure may call for
+[[goal]]
+figure = "die_area_um2"
+max = 49900
