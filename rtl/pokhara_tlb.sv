@@ -96,6 +96,7 @@ module pokhara_tlb #(
   logic [3:0]     result_size;
   logic [7:0]     result_perm;
   logic [3:0]     miss_valid;
+  logic [3:0]     hit_valid;
   logic [3:0]     bank_busy_next;
   logic [3:0]     bank_sweep_busy;
   logic [3:0]     bank_inval_busy;
@@ -347,6 +348,8 @@ module pokhara_tlb #(
   );
 
   // request tracker and walker port
+  assign hit_valid = result_valid & result_hit;
+
   tlb_tracker u_tracker (
     .clk(clk),
     .reset(reset),
@@ -355,6 +358,7 @@ module pokhara_tlb #(
     .cluster(walk_cluster),
     .epoch(epoch),
     .miss_valid(miss_valid),
+    .hit_valid(hit_valid),
     .miss_port(result_port),
     .miss_slot(result_slot),
     .miss_vpn(result_vpn),

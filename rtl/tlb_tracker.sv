@@ -6,6 +6,7 @@ module tlb_tracker (
   input  logic [2:0]   cluster,
   input  logic         epoch,
   input  logic [3:0]   miss_valid,
+  input  logic [3:0]   hit_valid,
   input  logic [11:0]  miss_port,
   input  logic [15:0]  miss_slot,
   input  logic [127:0] miss_vpn,
@@ -87,10 +88,18 @@ module tlb_tracker (
 
   // miss register (end of P6)
   logic [3:0]  miss_q_valid;
+  logic [3:0]  hit_q_valid;
   logic [2:0]  miss_q_port [LANES];
   logic [3:0]  miss_q_slot [LANES];
   logic [31:0] miss_q_vpn [LANES];
   logic [7:0]  miss_q_asid [LANES];
+
+  // compare, a cycle ahead (P6)
+  logic [31:0]        next_vpn [LANES];
+  logic [7:0]         next_asid [LANES];
+  logic [LANES-1:0]   lane_equal [LANES];
+  logic [ENTRIES-1:0] entry_equal [LANES];
+  logic [ENTRIES-1:0] entry_equal_q [LANES];
 
   // compare (P7)
   logic [ENTRIES-1:0] lane_match [LANES];
@@ -105,6 +114,7 @@ module tlb_tracker (
   logic [LANES-1:0]   free_exists;
   logic [3:0]         free_entry [LANES];
   logic [ENTRIES-1:0] alloc_lane [LANES];
+  logic [LANES-1:0]   alloc_entry_lanes [ENTRIES];
   logic [ENTRIES-1:0] entry_alloc;
   logic [31:0]        alloc_vpn [ENTRIES];
   logic [7:0]         alloc_asid [ENTRIES];
@@ -123,6 +133,7 @@ module tlb_tracker (
   logic               turn_idle;
   logic               turn_end;
   logic [LANES-1:0]   lane_turn;
+  logic [LANES-1:0]   lane_turn_hit;
   logic [LANES-1:0]   lane_refused;
   logic [3:0]         turn_slot;
   logic               reserve_valid;
@@ -175,18 +186,51 @@ module tlb_tracker (
   always_ff @(posedge clk) begin
     if (reset) begin
       miss_q_valid <= '0;
+      hit_q_valid <= '0;
     end else begin
       miss_q_valid <= miss_valid;
+      hit_q_valid <= hit_valid;
+    end
+  end
+
+  // the port of a shared-cache hit is kept too, since a hit of the turn's port ends its turn
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      if (miss_valid[k] | hit_valid[k]) begin
+        miss_q_port[k] <= miss_port[3*k +: 3];
+      end
+      if (miss_valid[k]) begin
+        miss_q_slot[k] <= miss_slot[4*k +: 4];
+        miss_q_vpn[k] <= miss_vpn[32*k +: 32];
+        miss_q_asid[k] <= miss_asid[8*k +: 8];
+      end
+    end
+  end
+
+  // The page compare runs a cycle ahead, on the page that each lane's miss register holds next, so that the
+  // allocation cycle starts from registered match bits. An entry allocated in this cycle takes the page of
+  // its lane's miss register, so its bits come from the compare of the lanes instead of the entry.
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      next_vpn[k] = miss_valid[k] ? miss_vpn[32*k +: 32] : miss_q_vpn[k];
+      next_asid[k] = miss_valid[k] ? miss_asid[8*k +: 8] : miss_q_asid[k];
+      for (int j = 0; j < LANES; j++) begin
+        lane_equal[k][j] = (miss_q_vpn[j] == next_vpn[k]) & (miss_q_asid[j] == next_asid[k]);
+      end
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_equal[k][i] = (entry_vpn[i] == next_vpn[k]) & (entry_asid[i] == next_asid[k]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
-      if (miss_valid[k]) begin
-        miss_q_port[k] <= miss_port[3*k +: 3];
-        miss_q_slot[k] <= miss_slot[4*k +: 4];
-        miss_q_vpn[k] <= miss_vpn[32*k +: 32];
-        miss_q_asid[k] <= miss_asid[8*k +: 8];
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (entry_alloc[i]) begin
+          entry_equal_q[k][i] <= |(alloc_entry_lanes[i] & lane_equal[k]);
+        end else begin
+          entry_equal_q[k][i] <= entry_equal[k][i];
+        end
       end
     end
   end
@@ -195,7 +239,7 @@ module tlb_tracker (
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        lane_match[k][i] = ~state_free[i] & (entry_vpn[i] == miss_q_vpn[k]) & (entry_asid[i] == miss_q_asid[k]);
+        lane_match[k][i] = ~state_free[i] & entry_equal_q[k][i];
       end
       lane_merge[k] = miss_q_valid[k] & |(lane_match[k] & (state_pending | state_walking));
       lane_late[k] = miss_q_valid[k] & |(lane_match[k] & state_late);
@@ -213,6 +257,7 @@ module tlb_tracker (
     turn_slot = '0;
     for (int k = 0; k < LANES; k++) begin
       lane_turn[k] = turn_valid & miss_q_valid[k] & (miss_q_port[k] == turn_port);
+      lane_turn_hit[k] = turn_valid & hit_q_valid[k] & (miss_q_port[k] == turn_port);
       lane_reserved[k] = reserve_valid & lane_turn[k] & (miss_q_slot[k] == reserve_slot);
       lane_permit[k] = ~reserve_valid | lane_reserved[k];
       lane_claim[k] = lane_need[k] & lane_permit[k];
@@ -264,6 +309,7 @@ module tlb_tracker (
     for (int k = 0; k < LANES; k++) begin
       for (int i = 0; i < ENTRIES; i++) begin
         alloc_lane[k][i] = lane_alloc[k] & state_free[i] & (free_rank[i] == {1'b0, lane_order[k]});
+        alloc_entry_lanes[i][k] = alloc_lane[k][i];
         entry_alloc[i] = entry_alloc[i] | alloc_lane[k][i];
         alloc_vpn[i] = alloc_vpn[i] | (miss_q_vpn[k] & {32{alloc_lane[k][i]}});
         alloc_asid[i] = alloc_asid[i] | (miss_q_asid[k] & {8{alloc_lane[k][i]}});
@@ -313,7 +359,9 @@ module tlb_tracker (
   assign turn_idle = port_idle[turn_port];
   assign reserve_make = turn_valid & ~reserve_valid & ~(|(lane_turn & (lane_alloc | lane_merge))) & ~turn_idle & (|(lane_turn & lane_refused));
   assign reserve_end = |(lane_reserved & (lane_alloc | lane_merge));
-  assign turn_end = reserve_valid ? reserve_end : (turn_valid & (turn_idle | (|(lane_turn & (lane_alloc | lane_merge)))));
+  // Before its reservation, a turn also ends when a lookup of its port hits in a bank. Its refused miss can
+  // have been filled by another port's walk, and the port then only hits and never goes idle.
+  assign turn_end = reserve_valid ? reserve_end : (turn_valid & (turn_idle | (|lane_turn_hit) | (|(lane_turn & (lane_alloc | lane_merge)))));
 
   always_comb begin
     record_set = '0;
@@ -589,6 +637,16 @@ module tlb_tracker (
   assign busy = ~(&state_free);
 
   // protocol checks
+  logic [ENTRIES-1:0] compare_now [LANES];
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        compare_now[k][i] = (entry_vpn[i] == miss_q_vpn[k]) & (entry_asid[i] == miss_q_asid[k]);
+      end
+    end
+  end
+
   lane_in_bank: assert property (@(posedge clk) disable iff (reset) (!miss_valid[0] || miss_vpn[1:0] == 2'd0) && (!miss_valid[1] || miss_vpn[33:32] == 2'd1) && (!miss_valid[2] || miss_vpn[65:64] == 2'd2) && (!miss_valid[3] || miss_vpn[97:96] == 2'd3));
   one_entry_per_page: assert property (@(posedge clk) disable iff (reset) ((lane_match[0] & (lane_match[0] - 16'd1)) == 16'd0) && ((lane_match[1] & (lane_match[1] - 16'd1)) == 16'd0) && ((lane_match[2] & (lane_match[2] - 16'd1)) == 16'd0) && ((lane_match[3] & (lane_match[3] - 16'd1)) == 16'd0));
   no_merge_after_response: assert property (@(posedge clk) disable iff (reset) (lane_merge & lane_late) == 4'd0);
@@ -596,6 +654,10 @@ module tlb_tracker (
   response_pipeline_empty: assert property (@(posedge clk) disable iff (reset) !(walk_rsp_valid && walk_rsp_ready) || !(rsp_valid_q || fin_valid));
   filling_has_response: assert property (@(posedge clk) disable iff (reset) !fin_valid || (entry_state[fin_entry] == FILLING));
   no_mark_with_response: assert property (@(posedge clk) disable iff (reset) !(replay_mark && (rsp_valid_q || fin_valid)));
+  compare_ahead_0: assert property (@(posedge clk) disable iff (reset) (lane_match[0] == (~state_free & compare_now[0])));
+  compare_ahead_1: assert property (@(posedge clk) disable iff (reset) (lane_match[1] == (~state_free & compare_now[1])));
+  compare_ahead_2: assert property (@(posedge clk) disable iff (reset) (lane_match[2] == (~state_free & compare_now[2])));
+  compare_ahead_3: assert property (@(posedge clk) disable iff (reset) (lane_match[3] == (~state_free & compare_now[3])));
   one_fill: assert property (@(posedge clk) disable iff (reset) (fill_valid & (fill_valid - 4'd1)) == 4'd0);
 
   // turn and reservation checks
@@ -608,6 +670,7 @@ module tlb_tracker (
   one_alloc_under_reservation: assert property (@(posedge clk) disable iff (reset) !reserve_valid || ((entry_alloc & (entry_alloc - 16'd1)) == 16'd0));
   turn_port_not_recorded: assert property (@(posedge clk) disable iff (reset) !turn_valid || !record_q[turn_port]);
   alloc_under_open_gate: assert property (@(posedge clk) disable iff (reset) (entry_alloc & ~entry_enable) == 16'd0);
+  one_turn_result: assert property (@(posedge clk) disable iff (reset) !((|lane_turn_hit) && (|lane_turn)));
   reserved_port_busy: assert property (@(posedge clk) disable iff (reset) !reserve_valid || !turn_idle);
 
 endmodule
