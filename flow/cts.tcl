@@ -32,6 +32,63 @@ clock_tree_synthesis \
   -apply_ndr none
 detailed_placement
 
+# A branch point that falls on a memory is legalized into the nearest channel, which can be on the far side of
+# the memory from the buffer's loads (run4: a buffer 30 to 44 um west of the east bus column's leaf buffers). Such
+# a buffer of four loads or more goes to the centre of its loads, when that centre is clear of the memories.
+# Trunk buffers and repeaters, with fewer loads, stay where the builder put them on their long wires.
+set block [ord::get_db_block]
+set memory_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memory_boxes [$inst getBBox]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 4} continue
+  set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [$output getAvgXY] found buffer_x buffer_y
+  set crossed 0
+  set center_clear 1
+  foreach box $memory_boxes {
+    if {$center_x > [$box xMin] && $center_x < [$box xMax] && $center_y > [$box yMin] && $center_y < [$box yMax]} {
+      set center_clear 0
+    }
+    for {set step 1} {$step < 20} {incr step} {
+      set x [expr {$buffer_x + ($center_x - $buffer_x) * $step / 20.0}]
+      set y [expr {$buffer_y + ($center_y - $buffer_y) * $step / 20.0}]
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        set crossed 1
+      }
+    }
+  }
+  if {!$crossed || !$center_clear} continue
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {round($center_x - $width / 2)}] [expr {round($center_y - $height / 2)}]
+  $inst setPlacementStatus PLACED
+  incr moved
+  puts [format "cts: %s moved to the centre of its %d loads across a memory, %.1f um" [$inst getName] [llength $xs] \
+    [expr {(abs($center_x - $buffer_x) + abs($center_y - $buffer_y)) / double([$block getDbUnitsPerMicron])}]]
+}
+puts "cts: $moved clock buffers moved to their loads across a memory"
+detailed_placement
+
 # registers behind clock gates to the free registers' mean at SS
 set_propagated_clock [all_clocks]
 balance_clock_gates {estimate_parasitics -placement} ss 10.0 8

@@ -36,9 +36,17 @@ if {$step eq "global"} {
   # second round repairs what the legalized and rerouted cells gave back
   foreach round {1 2} {
     global_route -start_incremental
+
+    # Routed clock wires delay the free tree more than the short gated branches, and in run4 a tracker entry
+    # captured 68 ps ahead of its launch after extraction. The gates are balanced again on route parasitics.
     if {$round == 1} {
-      repair_design -slew_margin 10 -cap_margin 10
+      set added [balance_clock_gates {estimate_parasitics -global_routing} ss 10.0 2 clkdelay_route]
+      puts "route: $added buffers ahead of clock gates at global route"
     }
+
+    # Slew misses after extraction were up to 60% over their global-route estimate on long nets, so the
+    # margin is wider here and the nets are repaired in both rounds.
+    repair_design -slew_margin 25 -cap_margin 15
     repair_timing -setup_margin 5 -hold_margin 10 -repair_tns 100 -verbose
     detailed_placement
     global_route -end_incremental -congestion_report_file [file join $report_dir 7_congestion_repair.rpt]

@@ -196,7 +196,7 @@ proc clock_gate_of {pin} {
 # The builder brings the registers behind clock gates 25 to 45 ps ahead of the free ones. Each gate whose
 # registers arrive earlier than the free registers' mean by more than the tolerance gets one more buffer ahead of
 # its clock pin, a round at a time, with the parasitics estimated again after each
-proc balance_clock_gates {parasitics scene tolerance rounds} {
+proc balance_clock_gates {parasitics scene tolerance rounds {prefix clkdelay}} {
   set block [ord::get_db_block]
   set gates {}
   foreach pin [clock_pins_of [all_registers -clock clk -edge_triggered]] {
@@ -225,7 +225,7 @@ proc balance_clock_gates {parasitics scene tolerance rounds} {
       set dbu [$block getDbUnitsPerMicron]
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name clkdelay_$added -net_name clkdelay_net_$added
+        -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
       [[$gate findITerm CLK] getNet] setSigType CLOCK
       incr added
       incr early
