@@ -450,7 +450,8 @@ was set, therefore hits, unless the entry was evicted or invalidated in between.
   installed even when the waiting lookup faults on its permissions.
 
 An install whose page and ID are already held overwrites that entry, using the 2 MB mask when either translation is
-2 MB. Otherwise it fills the first invalid entry, and otherwise the round-robin victim. The victim pointer of each
+2 MB. Where a 2 MB install covers several entries, the lowest-numbered one is overwritten and the others are cleared.
+Otherwise it fills the first invalid entry, and otherwise the round-robin victim. The victim pointer of each
 micro-cache points at entry 0 after ``rst_n`` and moves to the next entry after every install that replaces a valid
 entry. Installs that overwrite a match or fill an invalid entry leave it in place. A port that looks up no more
 than ``MICRO_ENTRIES`` distinct pages after its micro-cache was cleared therefore never evicts. When a shared-hit
@@ -476,15 +477,15 @@ joins that walk. Otherwise a free entry sends a walk request, and when all 16 en
 later. At most 16 walks are outstanding, each with a different entry number, and at most one walk request is sent a
 cycle. The order in which walk requests are sent, and which entry a walk uses, are free.
 
-The tracker gives the ports turns for its entries. A port is recorded when one of its misses is refused because no
-entry is free. When no turn is running, the turn goes to the first recorded port at or after a round-robin pointer, and
-that port's record is cleared. During the turn, the first miss of that port that is refused because no entry is free
-reserves the next free entry, by its port and slot. While the reservation is held, a free entry is allocated only to
-the reserved miss, and other misses still merge with matching entries and are otherwise refused. Before the reservation
-is made, a free entry is allocated to any miss. The turn ends when the reserved miss takes an entry or merges, or,
-before a reservation is made, when a miss of the turn's port takes an entry or merges, or when that port holds no
-lookup. The pointer then moves to the port after it. A fabric reset clears the records, the turn and the reservation,
-and returns the pointer to port 0.
+The tracker gives the ports turns for its entries. A port is recorded when one of its misses is refused because no entry
+is free. When no turn is running, the turn goes to the first recorded port at or after a round-robin pointer, and that
+port's record is cleared. During the turn, the first miss of that port that is refused because no entry is free reserves
+the next free entry, by its port and slot. While the reservation is held, a free entry is allocated only to the reserved
+miss, and other misses still merge with matching entries and are otherwise refused. Before the reservation is made, a
+free entry is allocated to any miss. The turn ends when the reserved miss takes an entry or merges, or, before a
+reservation is made, when a miss of the turn's port takes an entry or merges, when a lookup of that port hits in a bank,
+or when that port holds no lookup. The pointer then moves to the port after it. A fabric reset clears the records, the
+turn and the reservation, and returns the pointer to port 0.
 
 A miss that is refused while another miss holds the reservation counts as refused because no entry is free. A miss
 that is tried again because the walk response for its page has already been taken neither records its port nor makes a
@@ -492,13 +493,13 @@ reservation.
 
 A recorded port gets its turn after at most seven turns of other ports, counting the turn that is running when it is
 recorded. A port that holds a refused lookup is not idle, so each of its turns ends with one of its lookups taking an
-entry or merging. A port holds at most ten lookups and its responses leave in order, so while the oldest lookup of a
-port waits, each of the nine lookups behind it progresses at most once. The oldest lookup therefore takes an entry or
-merges by the tenth turn of its port. After each turn of the port that does not serve it, the lookup is refused again
-within one retry round trip and records the port, so it waits at most ten retry round trips and 80 turns in all. A
-younger lookup also waits for the lookups ahead of it, and up to nine lookups that arrive behind it can progress first,
-so it takes an entry or merges by the 19th turn of its port. A turn lasts at most one retry round trip before its
-reservation is made, plus the time until one entry is freed and one more round trip.
+entry, merging or hitting in a bank. A port holds at most ten lookups and its responses leave in order, so while the
+oldest lookup of a port waits, each of the nine lookups behind it progresses at most once. The oldest lookup therefore
+takes an entry, merges or hits by the tenth turn of its port. After each turn of the port that does not serve it, the
+lookup is refused again within one retry round trip and records the port, so it waits at most ten retry round trips and
+80 turns in all. A younger lookup also waits for the lookups ahead of it, and up to nine lookups that arrive behind it
+can progress first, so it takes an entry or merges by the 19th turn of its port. A turn lasts at most one retry round
+trip before its reservation is made, plus the time until one entry is freed and one more round trip.
 
 The walker answers each walk request exactly once, with the ID of the request, in any order. A response is taken for its
 entry when its ID equals the ID of a walk that is outstanding. Every other response (another cluster, an earlier epoch,
@@ -751,7 +752,50 @@ for scan test only.
 Requests that meet
 ------------------
 
-.. list-table::
+Where the outcome below is free, the testbench must accept either order. Every other outcome is fixed.
+
+.. list-table:: Lookups, micro-caches and banks
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Two lookups of one port on one page, the second compared before the first one's install
+     - Both miss the micro-cache and go to the shared cache, and both get the same translation. The second install
+       overwrites the entry of the first, so the page is held once.
+   * - Two ports look up one page
+     - Each port's micro-cache holds its own copy. A shared hit installs only in the port that looked up, a walk
+       response installs in every port with a lookup waiting on that walk, and an invalidation clears every copy.
+   * - Two ports ask for one bank in one cycle
+     - One is granted and the other waits in its issue stage, holding that port's later misses. Which port goes first
+       is free. Each port still answers in its own request order.
+   * - An install and a lookup on one micro-cache entry in the same cycle
+     - The lookup counts as a micro miss and is answered from the shared cache. The result is correct. This also holds
+       when the entry is cleared in that cycle, by an invalidation or by a 2 MB install that covers it.
+   * - An install of a page that one or more entries already cover
+     - The lowest-numbered covering entry is overwritten and the others are cleared, using the 2 MB mask when either
+       translation is 2 MB. A 2 MB install therefore replaces every 4 KB entry of its page.
+   * - A shared-hit install and a walk-response install on one micro-cache in the same cycle
+     - The walk-response install is made and the shared-hit install is dropped.
+   * - A micro-cache clear and an install in the same cycle
+     - They never meet, because an invalidation drains the bank results and broadcasts and holds walk responses before
+       it clears the micro-caches. The design would make the clear and drop the install.
+   * - A walk response is written to a set that a lookup reads
+     - The write has priority, and lookups of that bank wait up to two cycles for each response written (also when the
+       shared-cache enable is cleared and nothing is written). A lookup that read the set before the write misses and is
+       tried again without a walk. A lookup that reads it after the write sees the new entry. The write can evict
+       another page of the set (round-robin victim), and a later lookup of that page misses and walks.
+   * - Walk responses for two pages of one set
+     - Both are written, in the order taken. The second fill reads the set after the first is written, so it replaces
+       the first one's way only when that way is its round-robin victim.
+   * - Walk responses in consecutive cycles, for any banks
+     - The block takes at most one walk response every three cycles (``walk_rsp_ready`` is low in the two cycles after
+       each transfer), so no two fills overlap in a bank. Responses are written and broadcast in the order taken.
+   * - Parity error in a bank
+     - The way counts as invalid, the lookup misses and walks (or joins a walk), and ``PARITY_ERRORS`` counts the
+       lookup once. The walk response then refills the set.
+
+.. list-table:: Tracker entries and walks
    :header-rows: 1
    :widths: 32 68
 
@@ -763,59 +807,90 @@ Requests that meet
        type. Which miss sends the walk is free. With the shared-cache enable cleared, a miss that arrives after the
        response has been taken walks again.
    * - Lookups of two sub-pages of one 2 MB page miss
-     - Two walks, because the tracker compares 4 KB pages. The micro-caches keep one 2 MB entry.
+     - Two walks, because the tracker compares 4 KB pages. Both responses are written to the banks, each as the entry
+       of its own sub-page. The micro-caches keep one 2 MB entry.
+   * - Misses of several banks in one cycle, with fewer free tracker entries than misses
+     - Which misses take the free entries is free (the design serves the lower-numbered banks first). The others are
+       tried again, and their ports are recorded for turns.
    * - Misses while all 16 tracker entries are busy
      - The ports take turns. During a turn, one refused miss of the turn's port holds the reservation and takes the
        next freed entry. The others merge or are tried again (see Walks).
    * - A miss and the walk response for its page arrive together
-     - A miss that reaches the tracker before the cycle in which the response is taken joins the walk and is answered
-       from the response. A later miss is tried again and hits in the bank once the response is written. The lookup
-       gets the walked translation in either case and causes no second walk. After a fault response, the later miss
-       walks again.
-   * - A walk response is written to a set that a lookup reads
-     - The write has priority, and lookups of that bank wait up to two cycles for each response written. A lookup that
-       read the set before the write misses and is tried again without a walk. A lookup that reads it after the write
-       sees the new entry. The write can evict another page of the set (round-robin victim), and a later lookup of that
-       page misses and walks.
-   * - Two walk responses for one bank in consecutive cycles
-     - Both are written, one after the other. ``walk_rsp_ready`` falls while the first is being written.
-   * - An install and a lookup on one micro-cache entry in the same cycle
-     - The lookup counts as a micro miss and is answered from the shared cache. The result is correct.
-   * - A shared-hit install and a walk-response install on one micro-cache in the same cycle
-     - The walk-response install is made and the shared-hit install is dropped.
-   * - Invalidation against lookups
-     - As in the table under Invalidation.
-   * - Invalidation against walk responses already taken
-     - They are written and broadcast before the banks are swept, and then cleared if they match.
-   * - Invalidation against walk responses not yet taken
-     - They wait until the completion. A response for a matched walk is then discarded and the walk is sent again.
-   * - Invalidation against walks in flight and lookups waiting on them
-     - Matched walks are replayed, and their waiting lookups are answered from the second response. A walk that was
-       not yet sent when the invalidation was accepted is sent normally.
-   * - Invalidation against a walk fault
-     - A matched walk is replayed even when its first response is a fault.
+     - Whether the miss joins the walk or is tried again is free (the design lets a miss join up to the cycle after the
+       edge at which the response is taken). A miss that joins is answered from the response, and one that is tried
+       again hits in the bank once the response is written. Either way the lookup gets the walked translation and
+       causes no second walk. After a fault response, a miss that is tried again walks again.
    * - Walk fault
      - Every lookup waiting on the walk, on any port and of any type, gets a fault. Nothing is installed. Later lookups
        of the page walk again.
    * - Walk response with a foreign ID
      - Taken, dropped and counted in ``DROPPED``. No other effect.
-   * - Parity error in a bank
-     - The way counts as invalid, the lookup misses and walks (or joins a walk), and ``PARITY_ERRORS`` counts the
-       lookup once. The walk response then refills the set.
+
+.. list-table:: Invalidation against traffic
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Invalidation against lookups
+     - As in the table under Invalidation.
+   * - Invalidation against shared lookups already granted
+     - They finish and install in their micro-caches before the banks are swept, and the micro-cache clear then
+       removes their translations if they match. Their misses reach the tracker before the walks are marked.
+   * - Invalidation against misses not yet granted
+     - They wait in their ports' issue stages until the completion, and then read the swept banks.
+   * - Invalidation against walk responses already taken
+     - They are written and broadcast before the banks are swept, and then cleared if they match.
+   * - Invalidation against walk responses not yet taken
+     - They wait until the completion. A response for a matched walk is then discarded and the walk is sent again.
+   * - Invalidation against walks in flight and lookups waiting on them
+     - Matched walks are replayed, and their waiting lookups, and misses that join after the completion, are answered
+       from the second response. A walk request that is valid on ``walk_req_valid`` but not yet taken counts as sent.
+       A walk that is not yet sent when the walks are marked, including one waiting to be sent again after an earlier
+       replay, is sent normally, and its response is used.
+   * - Invalidation against a walk fault
+     - A matched walk is replayed even when its first response is a fault.
+   * - A second invalidation request during an invalidation
+     - It waits. ``inv_req_ready`` stays low until the completion of the first has been taken.
+
+.. list-table:: Registers and resets against traffic
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - ``CTRL`` port or block enable cleared while the engine presents lookups
+     - The port can still accept a lookup at the ``clk`` edge after the write is performed, and none later. Lookups
+       already accepted are answered normally.
+   * - Shared-cache enable changed while lookups or fills are in the banks
+     - Whether each sees the old or the new setting is free. A walk response that is not written still completes its
+       waiting lookups and installs in their micro-caches.
+   * - ``INJECT`` written within a cycle of a fill being written
+     - Whether the write arms the next fill or is used up by the fill being written is free. ``INJECT`` reads 1 while
+       an error is still armed.
+   * - ``CLUSTER`` written during traffic
+     - Walks already sent keep their IDs. Walks carry the new cluster number once the block has been idle.
+   * - Register access during an invalidation
+     - Performed normally. ``STATUS[1]`` reads 1.
    * - Register access during ``rst_n`` or the sweep
      - The access waits and is performed at the edge at which the ready outputs rise. An acknowledge that is already
        high stays high until ``reg_req`` falls.
    * - Register access during ``reg_rst_n``
      - The access is abandoned and ``reg_ack`` is low. A write that was performed before the reset took effect is
        overwritten by the reset values. If ``reg_req`` is still high when the reset ends, it is served as a new access.
-   * - ``CTRL`` or ``CLUSTER`` written during traffic
-     - Lookups already accepted are answered normally. Walks already sent keep their IDs. Walks carry the new cluster
-       number once the block has been idle.
    * - ``rst_n`` during traffic
      - As in the table under Resets. Responses for walks sent before it are dropped.
+   * - Walk response offered while ``rst_n`` is in effect or during the sweep
+     - It waits (``walk_rsp_ready`` low). When the sweep ends it is taken, dropped as a response of the old epoch and
+       counted in the cleared ``DROPPED``.
+   * - Walk response still being written or broadcast when ``rst_n`` takes effect
+     - It is abandoned with the lookups waiting on it and is not counted in ``DROPPED``. A response is written and
+       broadcast within six ``clk`` edges of the edge at which it is taken, and the sweep clears any bank word that
+       it reached.
    * - ``reg_rst_n`` during traffic
      - Fabric traffic is unaffected apart from the enables, which return to their reset values (all enabled). Walks keep
-       their cluster number until the block is idle.
+       their cluster number until the block is idle, and walk responses are checked against the cluster with which
+       their walk was sent.
 
 
 Scan
