@@ -20,7 +20,8 @@ if {$step eq "abstract"} {
   read_db $database
   write_abstract_lef -bloat_occupied_layers [file join $view_dir pokhara_tlb.lef]
 
-  # fill and tap cells have no function, so the netlist leaves them out
+  # fill and tap cells have no function, so the timing netlist leaves them out; layout checks at the
+  # chip take the netlist with them
   set physical_only {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -30,6 +31,7 @@ if {$step eq "abstract"} {
     }
   }
   write_verilog -remove_cells $physical_only [file join $view_dir pokhara_tlb.v]
+  write_verilog [file join $view_dir pokhara_tlb_physical.v]
   exit
 }
 
@@ -51,9 +53,21 @@ foreach lib $memory_libs {
 }
 read_db $database
 
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+# parasitics extracted from the routed wires; VIEWS_PARASITICS=placement takes placement estimates instead,
+# so that the views can be tried on a placed database, and such views are not for hand-off
 set spef [file join $view_dir pokhara_tlb_$corner.spef]
-write_spef $spef
+file delete $spef
+if {[info exists ::env(VIEWS_PARASITICS)] && $::env(VIEWS_PARASITICS) eq "placement"} {
+  source [file join $platform_dir setRC.tcl]
+  estimate_parasitics -placement -spef_file $spef
+  puts "views: the $corner parasitics are placement estimates, not extracted"
+} else {
+  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  write_spef $spef
+}
+if {![file exists $spef]} {
+  error "views: no parasitics came out of $database, and the timing views need a routed database"
+}
 
 # port delays count from the mean arrival of the built tree, so the SDC follows the parasitics, and
 # the parasitics are read again once the SDC's loads are on the ports

@@ -80,3 +80,12 @@ slvt-share-fails: $(SLVT_SHARE_DB)
 	  echo "slvt-share-fails: the check failed, but not on the share"; exit 1; fi
 	@grep '^slvt-share:' $(SLVT_SHARE_BUILD)/swapped.log
 	@echo "slvt-share-fails: the check failed on the share as it should"
+
+# hand-off record of the last run: the memory check on both netlists, the memory list and the latency figures;
+# it reads what the run left and builds nothing
+HANDOFF_RECORD ?= runs/handoff.rst
+HANDOFF_SCRATCH ?= $(CHECKS_BUILD)/handoff
+.PHONY: handoff-record
+handoff-record:
+	tclsh scripts/handoff_record.tcl $(CHECKS_FLOW) $(TECH_BUILD) $(SIGNOFF_BUILD) $(BENCH_DIR) $(HANDOFF_SCRATCH) \
+	  $(HANDOFF_RECORD) $(HANDOFF_FINAL)
