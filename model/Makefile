@@ -13,7 +13,7 @@ MODELS = messages pipeline
 # injected faults, each of which the models must catch
 FAULTS_messages = merge-filling:INJECTED_FAULT:1 inval-4k:INJECTED_FAULT:2 no-epoch:INJECTED_FAULT:3
 FAULTS_pipeline = early-broadcast:FINISH_STAGE:false notice-late:NOTICE_DEPTH:2 hold-short:HOLD_CYCLES:1 \
-  no-turns:TURNS:false pass-bound:PASS_BOUND:0
+  no-turns:TURNS:false pass-bound:PASS_BOUND:0 hit-turn:HIT_ENDS_TURN:false
 
 FAULT_TARGETS = $(foreach m,$(MODELS),$(foreach f,$(FAULTS_$(m)),fault-$(m)-$(word 1,$(subst :, ,$(f)))))
 

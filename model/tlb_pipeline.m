@@ -15,6 +15,8 @@ const
   ACCEPT_BYPASS: false;
   -- a held reservation keeps free entries for the reserved miss
   TURNS: true;
+  -- a bank hit of the turn's port ends a turn without a reservation
+  HIT_ENDS_TURN: true;
   -- times a refused lookup can be passed by a miss of another page
   PASS_BOUND: 3;
   -- the liveness proof is turned off for runs with more lookups
@@ -126,6 +128,8 @@ type
     fill_read: BankStage;
     fill_write: BankStage;
     miss: MissRegister;
+    -- bank hit of the turn's port, registered beside the miss register
+    turn_hit: boolean;
     tracker: array [EntryId] of TrackerEntry;
     turn: Turn;
     pointer: PortId;
@@ -200,6 +204,7 @@ startstate "reset"
   ClearStage(s.fill_write);
   undefine s.miss;
   s.miss.valid := false;
+  s.turn_hit := false;
   for e: EntryId do
     ClearEntry(s.tracker[e]);
     s.walking[e] := false;
@@ -242,7 +247,10 @@ var
   picked: boolean;
   pick: PortId;
   turn_idle: boolean;
+  turn_hit: boolean;
   turn_end: boolean;
+  late: boolean;
+  refused_left: boolean;
   k: 0..4;
 begin
   o := s;
@@ -338,6 +346,7 @@ begin
   reserved := false;
   progress := false;
   refused := false;
+  late := false;
   if o.miss.valid then
     turn_lane := o.turn.valid & o.turn.port = o.miss.port;
     reserved := o.reservation.valid & turn_lane & o.reservation.slot = o.miss.slot;
@@ -355,11 +364,13 @@ begin
     n.slot := o.miss.slot;
     n.retry := true;
     if matched then
+      late := true;
       if o.tracker[target].state = ENTRY_PENDING | o.tracker[target].state = ENTRY_WALKING then
         if !(ACCEPT_BYPASS & accepting & accepted = target) then
           n.retry := false;
           n.entry := target;
           progress := true;
+          late := false;
         endif;
       endif;
     else
@@ -419,10 +430,24 @@ begin
     endif;
   endfor;
   turn_idle := o.turn.valid & o.ports[o.turn.port].count = 0;
+  turn_hit := o.turn.valid & o.turn_hit;
   if o.reservation.valid then
     turn_end := reserved & progress;
   else
-    turn_end := o.turn.valid & (turn_idle | (turn_lane & progress));
+    turn_end := o.turn.valid & (turn_idle | (turn_lane & progress) | (HIT_ENDS_TURN & turn_hit));
+  endif;
+
+  -- A turn without a reservation must end, or make its reservation, at the first bank result of its port
+  -- that is not a late retry once the port holds no refused lookup. Otherwise a port whose refused lookup
+  -- was answered by another port's walk keeps the turn for as long as it goes on hitting.
+  if o.turn.valid & !o.reservation.valid & !turn_end & (turn_hit | (turn_lane & !late)) then
+    refused_left := false;
+    for i: SlotId do
+      if o.ports[o.turn.port].slots[i].refused then refused_left := true; endif;
+    endfor;
+    if !refused_left & !(turn_lane & refused) then
+      error "a turn without a reservation runs on after its port has no refused lookup left";
+    endif;
   endif;
   for p: PortId do
     s.ports[p].recorded := o.ports[p].recorded | (refused & o.miss.port = p);
@@ -442,6 +467,7 @@ begin
     s.turn.valid := true;
     s.turn.port := pick;
   endif;
+  s.turn_hit := s.turn.valid & o.result.valid & o.result.hit & o.result.port = s.turn.port;
   if o.reservation.valid then
     if reserved & progress then
       undefine s.reservation;
