@@ -40,3 +40,10 @@ FLOW_PICTURE_DB ?= $(firstword $(wildcard $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/
 pictures:
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_PICTURE_DB=$(FLOW_PICTURE_DB) QT_QPA_PLATFORM=offscreen \
 	  $(flow_openroad) flow/pictures.tcl > $(FLOW_BUILD)/logs/pictures.log 2>&1
+
+# placement picture with each unit's cells in a colour of its own
+FLOW_UNITS_DB ?= $(firstword $(wildcard $(FLOW_BUILD)/9_eco.odb $(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/5_place.odb))
+.PHONY: unit-picture
+unit-picture:
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_PICTURE_DB=$(FLOW_UNITS_DB) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -gui -exit -threads 2 flow/unit_picture.tcl > $(FLOW_BUILD)/logs/unit_picture.log 2>&1
