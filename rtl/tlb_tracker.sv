@@ -123,6 +123,9 @@ module tlb_tracker (
   logic [7:0]         record_q;
   logic [7:0]         record_set;
   logic [7:0]         record_clear;
+  logic [7:0]         record_progress;
+  logic               pick_progress_q;
+  logic               turn_stale;
   logic [2:0]         turn_pointer;
   logic               turn_valid;
   logic [2:0]         turn_port;
@@ -357,19 +360,26 @@ module tlb_tracker (
   // a port holds at most one lane a cycle, so at most one lane matches the turn's port
   assign lane_refused = lane_need & ~lane_alloc;
   assign turn_idle = port_idle[turn_port];
-  assign reserve_make = turn_valid & ~reserve_valid & ~(|(lane_turn & (lane_alloc | lane_merge))) & ~turn_idle & (|(lane_turn & lane_refused));
+  assign reserve_make = turn_valid & ~reserve_valid & ~turn_stale & ~(|(lane_turn & (lane_alloc | lane_merge))) & ~turn_idle & (|(lane_turn & lane_refused));
   assign reserve_end = |(lane_reserved & (lane_alloc | lane_merge));
   // Before its reservation, a turn also ends when a lookup of its port hits in a bank. Its refused miss can
   // have been filled by another port's walk, and the port then only hits and never goes idle.
-  assign turn_end = reserve_valid ? reserve_end : (turn_valid & (turn_idle | (|lane_turn_hit) | (|(lane_turn & (lane_alloc | lane_merge)))));
+  assign turn_end = reserve_valid ? reserve_end : (turn_valid & (turn_idle | turn_stale | (|lane_turn_hit) | (|(lane_turn & (lane_alloc | lane_merge)))));
 
+  // A port's record is cleared when one of its lookups takes an entry, merges or hits in a bank, and set again by
+  // its next refusal, so that no turn goes to a port whose refused lookups have all gone on. A port that made such
+  // progress in the cycle of its pick gives its turn up in the turn's first cycle.
   always_comb begin
     record_set = '0;
+    record_progress = '0;
     for (int k = 0; k < LANES; k++) begin
       record_set = record_set | ({7'd0, lane_refused[k]} << miss_q_port[k]);
+      record_progress = record_progress | ({7'd0, lane_alloc[k] | lane_merge[k] | hit_q_valid[k]} << miss_q_port[k]);
     end
-    record_clear = turn_valid ? (8'd1 << turn_port) : turn_pick;
+    record_clear = (turn_valid ? (8'd1 << turn_port) : turn_pick) | record_progress;
   end
+
+  assign turn_stale = turn_valid & pick_progress_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -377,8 +387,10 @@ module tlb_tracker (
       turn_valid <= 1'b0;
       turn_pointer <= '0;
       reserve_valid <= 1'b0;
+      pick_progress_q <= 1'b0;
     end else begin
       record_q <= (record_q | record_set) & ~record_clear;
+      pick_progress_q <= ~turn_valid & (|(turn_pick & record_progress));
       if (turn_valid) begin
         turn_valid <= ~turn_end;
       end else begin
