@@ -3292,18 +3292,71 @@ module pokhara_tlb_tb;
     end
   endtask
 
-  // The tracker is kept full by a walker that answers every walk 160 cycles after its request, in request order.
-  // Ports 1 to 6 stream cold pages into banks 1 to 3, so a refused miss reaches the tracker nearly every cycle, and
-  // port 0 sends cold pages into bank 0 once the tracker is full.
-  //
-  // Bound, counted in walk completions from the accept edge. A reservation ends at the reserved miss's first retry
-  // after an entry frees, and the next is made two cycles later. Walk responses are taken at least three cycles
-  // apart, so at most one more entry frees in that gap and goes to an unreserved miss, which makes a reservation
-  // worth at most two completions. The round-robin pointer gives a port that is refused whenever a reservation is
-  // made one of every eight reservations, so each of its misses takes an entry within 16 completions. A port answers
-  // in order and holds 11 lookups, and the last one's walk has 16 walks ahead of it in request order.
-  localparam int PROGRESS_BOUND = 11 * 2 * NUM_PORTS + TRACKER_ENTRIES;
+  // Wait bounds of a saturated tracker in walk completions, from the Interface document (Walks). The oldest lookup of
+  // a port takes an entry or merges within 80 turns and ten retry round trips of the edge at which it became the
+  // oldest. Any lookup does so within 19 turns of its port, each after at most seven turns of other ports, and 19
+  // round trips of its accept edge. A turn lasts one round trip before its reservation, the time until one entry is
+  // freed, and one more round trip. The walker of these tests answers its walks further apart than a round trip plus
+  // the ten cycles in which a response frees its entry, so a round trip spans at most one completion and a turn at
+  // most two. A round trip is the shared path (7 cycles) and up to ten issues of the port, each of which can wait
+  // behind every other port of its bank, plus two cycles for each fill. The walker answers in request order, so a
+  // lookup that holds an entry or has merged waits for at most 16 walks, its own included, and one more completion
+  // while its request is sent.
+  localparam int TURN_COMPLETIONS = 2;
+  localparam int WALK_COMPLETIONS = TRACKER_ENTRIES + 1;
+  localparam int OLDEST_BOUND = 10 * 8 * TURN_COMPLETIONS + 10 + WALK_COMPLETIONS;
+  localparam int ACCEPT_BOUND = 19 * 8 * TURN_COMPLETIONS + 19 + WALK_COMPLETIONS;
+  localparam int PROGRESS_STREAM = 64;
 
+  // every lookup in flight against both bounds, the oldest of each port timed from the edge it became the oldest
+  int oldest_tag [NUM_PORTS];
+  longint oldest_since [NUM_PORTS];
+  bit [NUM_PORTS-1:0] wait_reported;
+  longint worst_oldest_wait;
+  longint worst_accept_wait;
+
+  function automatic void waits_start();
+    for (int p = 0; p < NUM_PORTS; p++)
+      oldest_tag[p] = 0;
+    wait_reported = '0;
+    worst_oldest_wait = 0;
+    worst_accept_wait = 0;
+  endfunction
+
+  function automatic void waits_check(string where);
+    longint waited;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (in_flight[p].size() > 0) begin
+        if (in_flight[p][0].tag != oldest_tag[p]) begin
+          oldest_tag[p] = in_flight[p][0].tag;
+          oldest_since[p] = walk_completions;
+        end
+        waited = walk_completions - oldest_since[p];
+        if (waited > worst_oldest_wait)
+          worst_oldest_wait = waited;
+        if (waited > OLDEST_BOUND && !wait_reported[p]) begin
+          check(1'b0, $sformatf("%s: port %0d oldest lookup va %h accepted at %0d still waiting %0d walk completions after it became the oldest, bound %0d",
+                                where, p, in_flight[p][0].va, in_flight[p][0].accepted, waited, OLDEST_BOUND));
+          wait_reported[p] = 1'b1;
+        end
+      end
+      foreach (in_flight[p][i]) begin
+        waited = walk_completions - in_flight[p][i].completions_at_accept;
+        if (waited > worst_accept_wait)
+          worst_accept_wait = waited;
+        if (waited > ACCEPT_BOUND && !wait_reported[p]) begin
+          check(1'b0, $sformatf("%s: port %0d lookup va %h accepted at %0d still waiting %0d walk completions after its accept edge, bound %0d",
+                                where, p, in_flight[p][i].va, in_flight[p][i].accepted, waited, ACCEPT_BOUND));
+          wait_reported[p] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  // The tracker is kept full by a walker that answers every walk 160 cycles after its request, in request order and
+  // 48 cycles apart, more than a round trip with two ports a bank (7 + 10 x 2 + 2 cycles) and ten. Ports 1 to 6 stream
+  // cold pages into banks 1 to 3, so a refused miss reaches the tracker nearly every cycle, and port 0 sends cold pages
+  // into bank 0 once the tracker is full.
   task automatic test_tracker_progress();
     counters_t counts_before;
     counters_t counts_after;
@@ -3313,19 +3366,21 @@ module pokhara_tlb_tb;
     longint cycles_full;
     longint worst;
     int worst_tag;
-    longint waited;
-    bit reported;
     bit all_done;
 
     walk_latency_min = 160;
     walk_latency_max = 160;
-    lookup_timeout = 20000;
+    walk_spacing = 48;
+    lookup_timeout = (ACCEPT_BOUND + 40) * (walk_spacing + 1);
+    if (cycle_limit < now + 4 * lookup_timeout)
+      cycle_limit = now + 4 * lookup_timeout;
     check_counters("tracker progress", counts_before);
     for (int p = 1; p <= 6; p++)
-      for (int i = 0; i < 48; i++) begin
+      for (int i = 0; i < PROGRESS_STREAM; i++) begin
         page = new_page(1 + (p - 1) % 3, 8'(8'hd0 + p));
         tags.push_back(send_access(p, page, ACCESS_READ, now + 2));
       end
+    waits_start();
     wait_walk_count(TRACKER_ENTRIES);
     start = now;
     for (int i = 0; i < 12; i++) begin
@@ -3333,32 +3388,24 @@ module pokhara_tlb_tb;
       tags.push_back(send_access(0, page, ACCESS_READ, now + 2));
     end
 
-    reported = 1'b0;
     all_done = 1'b0;
     cycles_full = 0;
     while (!all_done && fatal == 0) begin
       @(posedge clk);
       if (walks_open(1) == TRACKER_ENTRIES)
         cycles_full++;
-      for (int p = 0; p < NUM_PORTS; p++)
-        if (in_flight[p].size() > 0 && !reported) begin
-          waited = walk_completions - in_flight[p][0].completions_at_accept;
-          if (waited > PROGRESS_BOUND) begin
-            check(1'b0, $sformatf("tracker progress: port %0d lookup va %h accepted at %0d still waiting after %0d walk completions, bound %0d",
-                                  p, in_flight[p][0].va, in_flight[p][0].accepted, waited, PROGRESS_BOUND));
-            reported = 1'b1;
-          end
-        end
+      waits_check("tracker progress");
       all_done = 1'b1;
       foreach (tags[i])
         if (!responded(tags[i]))
           all_done = 1'b0;
-      if (now - start > 60000) begin
-        stop("tracker progress: lookups not answered in 60000 cycles");
+      if (now - start > 2 * lookup_timeout) begin
+        stop($sformatf("tracker progress: lookups not answered in %0d cycles", 2 * lookup_timeout));
         break;
       end
     end
     drain();
+    walk_spacing = 0;
     check_counters("tracker progress", counts_after);
     worst = 0;
     worst_tag = 0;
@@ -3368,14 +3415,246 @@ module pokhara_tlb_tb;
         worst_tag = i;
       end
       if (trace)
-        $display("tracker progress: lookup %0d on port %0d waited %0d completions", i, i < 288 ? 1 + i / 48 : 0, completions_of[tags[i]]);
+        $display("tracker progress: lookup %0d on port %0d waited %0d completions", i, i < 6 * PROGRESS_STREAM ? 1 + i / PROGRESS_STREAM : 0,
+                 completions_of[tags[i]]);
     end
-    $display("tracker progress: worst is lookup %0d on port %0d", worst_tag, worst_tag < 288 ? 1 + worst_tag / 48 : 0);
-    $display("tracker progress: %0d lookups, worst wait %0d walk completions (bound %0d), tracker full %0d of %0d cycles, %0d retries",
-             tags.size(), worst, PROGRESS_BOUND, cycles_full, now - start, counts_after[C_RETRIES] - counts_before[C_RETRIES]);
+    $display("tracker progress: worst from the accept edge is lookup %0d on port %0d", worst_tag,
+             worst_tag < 6 * PROGRESS_STREAM ? 1 + worst_tag / PROGRESS_STREAM : 0);
+    $display("tracker progress: %0d lookups, worst wait %0d walk completions as the oldest (bound %0d), %0d from the accept edge (bound %0d), tracker full %0d of %0d cycles, %0d retries",
+             tags.size(), worst_oldest_wait, OLDEST_BOUND, worst, ACCEPT_BOUND, cycles_full, now - start,
+             counts_after[C_RETRIES] - counts_before[C_RETRIES]);
     check(counts_after[C_RETRIES] - counts_before[C_RETRIES] > (now - start) / 2,
           $sformatf("tracker progress: %0d retries in %0d cycles, the tracker was not kept busy", counts_after[C_RETRIES] - counts_before[C_RETRIES], now - start));
     expect_delta("tracker progress", counts_before, counts_after, C_WALKS, tags.size(), "walk");
+  endtask
+
+  // With the tracker full of held walks, port 1 is refused on page X and takes the turn with its reservation, and
+  // ports 2 and 3 are refused behind it, port 3 on X. One freed entry goes to port 1, port 2 takes the next turn and
+  // reserves, and the retried miss of port 3 merges into the walk of port 1. The response for X completes both ports,
+  // its entry goes to the reserved miss of port 2, and the turn passes to port 3, which has nothing refused left and
+  // streams hits without going idle, shared hits on bank 2 or micro hits on two pages held in its micro-cache. Port 0
+  // then streams misses into bank 3 while the six other ports stream misses into bank 0, whose lane takes a freed
+  // entry first when no reservation is held. Those walks fault, so no fill blocks bank 0. The walker answers 96
+  // cycles apart, more than a round trip with six ports on one bank (7 + 10 x 6 cycles) and ten. Every lookup must
+  // stay within the bounds above.
+  localparam int TURN_SPACING = 96;
+  localparam int WAITING_PORT = 0;
+  localparam int FIRST_TURN_PORT = 1;
+  localparam int SECOND_TURN_PORT = 2;
+  localparam int HIT_PORT = 3;
+
+  page_t turn_hits[$];
+  page_t turn_stream[$];
+  int turn_stream_tags[$];
+  int turn_next_hit;
+  bit turn_hits_on;
+  bit turn_misses_on;
+  bit turn_watch;
+  longint turn_hit_responses;
+  longint turn_idle_cycles;
+
+  task automatic turn_cycle();
+    page_t page;
+    int tag;
+    @(posedge clk);
+    // two lookups in three cycles, so that the queue drains and every hit shows its uncontended latency
+    if (turn_hits_on && now % 3 != 0 && to_send[HIT_PORT].size() == 0) begin
+      tag = send_access(HIT_PORT, turn_stream[turn_next_hit % turn_stream.size()], ACCESS_READ, 0);
+      if (turn_watch)
+        turn_stream_tags.push_back(tag);
+      turn_next_hit++;
+    end
+    if (turn_misses_on)
+      for (int p = 0; p < NUM_PORTS; p++)
+        while (p != HIT_PORT && to_send[p].size() < 2) begin
+          if (p == WAITING_PORT)
+            page = new_page(3, 8'h76);
+          else
+            page = new_unmapped(0, 8'h75);
+          void'(send_access(p, page, ACCESS_READ, 0));
+        end
+    if (turn_watch) begin
+      if (eng_rsp_valid[HIT_PORT] && eng_rsp_ready[HIT_PORT])
+        turn_hit_responses++;
+      if (in_flight[HIT_PORT].size() == 0)
+        turn_idle_cycles++;
+    end
+  endtask
+
+  task automatic turn_cycles(int count);
+    repeat (count)
+      turn_cycle();
+  endtask
+
+  task automatic test_turn_on_hits(bit micro);
+    string where;
+    string kind;
+    page_t fillers[$];
+    page_t page;
+    page_t shared_page;
+    page_t refused_page;
+    int tags[$];
+    int shared_tags[$];
+    int shared_walks;
+    int hit_walks;
+    int timed;
+    int other_latency;
+    logic [31:0] retries;
+    logic [31:0] merges_before;
+    logic [31:0] merges_after;
+    longint start;
+    longint stress_start;
+    bit all_done;
+    counters_t counts_before;
+    counters_t counts_after;
+
+    walk_latency_min = 20;
+    walk_latency_max = 20;
+    walk_spacing = 0;
+    lookup_timeout = 2 * (ACCEPT_BOUND + 40) * (TURN_SPACING + 1);
+    if (cycle_limit < now + 4 * lookup_timeout)
+      cycle_limit = now + 4 * lookup_timeout;
+    turn_hits_on = 1'b0;
+    turn_misses_on = 1'b0;
+    turn_watch = 1'b0;
+    turn_next_hit = 0;
+    turn_hit_responses = 0;
+    turn_idle_cycles = 0;
+    turn_stream_tags.delete();
+    kind = micro ? "micro-cache" : "shared-cache";
+    where = {"turn on ", kind, " hits"};
+
+    // records, turn and pointer start from reset
+    fabric_reset(RST_MIN_CYCLES);
+    after_reset();
+
+    // Sixteen pages of bank 2, twice the largest micro-cache, so that port 3 cycling through them hits in the bank.
+    // The last two stay in its micro-cache, whatever its size, when page X is installed over the round-robin victim.
+    turn_hits.delete();
+    for (int batch = 0; batch < 2; batch++) begin
+      tags.delete();
+      for (int i = 0; i < 8; i++) begin
+        page = new_page(2, 8'h71);
+        turn_hits.push_back(page);
+        tags.push_back(send_access(HIT_PORT, page, ACCESS_READ, now + 2));
+      end
+      wait_tags(tags);
+    end
+    cycles(20);
+    turn_stream.delete();
+    if (micro) begin
+      turn_stream.push_back(turn_hits[14]);
+      turn_stream.push_back(turn_hits[15]);
+    end else begin
+      turn_stream = turn_hits;
+    end
+    check_counters(where, counts_before);
+
+    // sixteen held walks fill the tracker without a refusal
+    walk_hold = 1'b1;
+    walk_log.delete();
+    walk_log_enable = 1'b1;
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      page = new_unmapped(0, 8'h72);
+      fillers.push_back(page);
+      void'(send_access(4 + i % 2, page, ACCESS_READ, now + 2));
+    end
+    wait_walk_count(TRACKER_ENTRIES);
+    cycles(20);
+    reg_read(REG_COUNTERS + 8'(C_RETRIES), retries);
+    check(longint'(retries) == counts_before[C_RETRIES], $sformatf("%s: %0d retries while the tracker filled", where, longint'(retries) - counts_before[C_RETRIES]));
+
+    // port 1 takes the turn and reserves, ports 2 and 3 are recorded behind it
+    shared_page = new_page(1, 8'h73);
+    shared_tags.push_back(send_access(FIRST_TURN_PORT, shared_page, ACCESS_READ, now + 2));
+    cycles(40);
+    refused_page = new_page(3, 8'h74);
+    void'(send_access(SECOND_TURN_PORT, refused_page, ACCESS_READ, now + 2));
+    shared_tags.push_back(send_access(HIT_PORT, shared_page, ACCESS_WRITE, now + 2));
+    turn_hits_on = 1'b1;
+    turn_cycles(40);
+    reg_read(REG_COUNTERS + 8'(C_MERGES), merges_before);
+
+    // one freed entry for the reserved miss of port 1; port 3 merges during the turn of port 2
+    release_walk(fillers[0].vpn, fillers[0].asid, now + 1);
+    turn_cycles(80);
+    reg_read(REG_COUNTERS + 8'(C_MERGES), merges_after);
+    check(merges_after - merges_before == 1,
+          $sformatf("%s: %0d merges while the walk for page X was held, expected the one of port 3", where, merges_after - merges_before));
+    check(find_walk(shared_page.vpn, shared_page.asid) >= 0, {where, ": no walk for page X after one entry was freed"});
+
+    // the response completes ports 1 and 3, and its entry goes to the reserved miss of port 2
+    release_walk(shared_page.vpn, shared_page.asid, now + 1);
+    start = now;
+    all_done = 1'b0;
+    while (!all_done && fatal == 0) begin
+      turn_cycle();
+      all_done = responded(shared_tags[0]) && responded(shared_tags[1]);
+      if (now - start > 400) begin
+        stop({where, ": lookups of page X not answered after its walk response"});
+        break;
+      end
+    end
+    turn_watch = 1'b1;
+    turn_cycles(40);
+    turn_stream_tags.delete();
+
+    // port 0 on bank 3 against six ports on bank 0, while port 3 holds the turn
+    walk_hold = 1'b0;
+    walk_spacing = TURN_SPACING;
+    walk_latency_min = 40;
+    walk_latency_max = 40;
+    release_all_walks(1, 1);
+    waits_start();
+    turn_misses_on = 1'b1;
+    stress_start = walk_completions;
+    while (walk_completions - stress_start < OLDEST_BOUND + 24 && fatal == 0) begin
+      turn_cycle();
+      waits_check(where);
+    end
+
+    // port 3 goes idle, and everything still waiting is answered
+    turn_watch = 1'b0;
+    turn_hits_on = 1'b0;
+    turn_misses_on = 1'b0;
+    to_send_flush();
+    start = now;
+    while (lookups_pending() > 0 && fatal == 0) begin
+      @(posedge clk);
+      waits_check(where);
+      if (now - start > lookup_timeout) begin
+        stop({where, ": lookups not answered after the streams stopped"});
+        break;
+      end
+    end
+    drain();
+    walk_log_enable = 1'b0;
+    walk_spacing = 0;
+    check_counters(where, counts_after);
+
+    shared_walks = 0;
+    hit_walks = 0;
+    foreach (walk_log[i]) begin
+      if (walk_log[i].vpn == shared_page.vpn && walk_log[i].asid == shared_page.asid)
+        shared_walks++;
+      if (walk_log[i].asid == 8'h71)
+        hit_walks++;
+    end
+    check(shared_walks == 1, $sformatf("%s: %0d walks for page X, expected one", where, shared_walks));
+    check(hit_walks == 0, $sformatf("%s: %0d walks for the pages that port 3 hits", where, hit_walks));
+    check(turn_idle_cycles == 0, $sformatf("%s: port 3 held no lookup in %0d cycles of its stream", where, turn_idle_cycles));
+    // lookups still queued when the stream stopped were flushed and have no response
+    timed = 0;
+    other_latency = 0;
+    foreach (turn_stream_tags[i])
+      if (responded(turn_stream_tags[i])) begin
+        timed++;
+        if (latency_of[turn_stream_tags[i]] != (micro ? MICRO_HIT_CYCLES : SHARED_HIT_CYCLES))
+          other_latency++;
+      end
+    check(timed > 0 && other_latency == 0, $sformatf("%s: %0d of %0d lookups of port 3 were not %s hits", where, other_latency, timed, kind));
+    $display("%s: port 3 answered %0d hits, worst wait %0d walk completions as the oldest (bound %0d), %0d from the accept edge (bound %0d)",
+             where, turn_hit_responses, worst_oldest_wait, OLDEST_BOUND, worst_accept_wait, ACCEPT_BOUND);
   endtask
 
   // every port merges into another port's walk from 12 cycles before its response to 2 after, so that on each port
@@ -3415,6 +3694,8 @@ module pokhara_tlb_tb;
     test_register_reset_cluster();
     test_reset_synchronizers();
     test_tracker_progress();
+    test_turn_on_hits(1'b0);
+    test_turn_on_hits(1'b1);
   endtask
 
   // run
@@ -3461,6 +3742,7 @@ module pokhara_tlb_tb;
     end
     walk_latency_min = 4;
     walk_latency_max = 40;
+    walk_spacing = 0;
     walk_hold = 1'b0;
     walk_req_ready_percent = 100;
     cluster = 3'd0;

@@ -76,6 +76,7 @@ package tlb_bench_pkg;
   bit walk_answering;
   int walk_latency_min;
   int walk_latency_max;
+  int walk_spacing;
   bit walk_hold;
   int walk_req_ready_percent;
   logic [2:0] cluster;

@@ -176,7 +176,8 @@ module tlb_walker_model (
       end
     end
 
-    if (!walk_answering && walker_rst_n)
+    // with walk_spacing set, no response is presented until that many cycles after the last one was taken
+    if (!walk_answering && walker_rst_n && now - walk_rsp_taken_at >= walk_spacing)
       walk_answering = choose(walk_answer);
     rsp_valid_q <= walk_answering;
     walk_rsp_id <= walk_answering ? walk_answer.id : 8'd0;
