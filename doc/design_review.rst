@@ -222,8 +222,13 @@ this table.
      - The bench's wait bound for a saturated tracker (192 walk completions) rests on its own reckoning, not on the
        bound of the Interface document, which counts turns and retry round trips.
      - low
-     - None yet. The measured worst wait is 137 completions, against 230 without the reservation.
-     - ``test_tracker_progress``. Open: the two bounds are not tied together.
+     - The bench takes its bounds from the Interface document.
+     - ``test_tracker_progress`` takes its bounds from the Interface document (Walks), in walk completions. The
+       oldest lookup of a port must take an entry or merge within 80 turns and ten round trips of becoming the
+       oldest, and any lookup within 152 turns and 19 round trips of its accept edge. The walker answers 48 cycles
+       apart, so a turn spans at most two completions and a round trip one, and the walk itself adds 17. The bounds
+       are 187 and 340. On commit 27ab01e the worst waits are 75 and 109 (``+test=directed``). Seen to fail on
+       ``tracker_turn_pointer_stuck.patch``, where port 5 waits 188 completions as the oldest.
    * - 29
      - A mutant that holds the reset term of one tracker entry's clock-gate enable at 1 (``tlb_tracker.sv``,
        ``entry_enable``) keeps that entry's gate open in every cycle and survives every bench run.
@@ -305,7 +310,72 @@ test in ``+test=directed``, and the test was seen to fail on a patch of the desi
        free entry (Interface, Walks, with the bound that follows). The pipeline model checks the rule and fails without
        it.
      - ``test_tracker_progress``: a slow walker keeps the tracker full while six ports stream cold pages, and every
-       lookup must be answered within a bound of walk completions. Seen to fail on
-       ``tracker_without_reservation.patch``. Open: a turn whose port has no refused miss left, because another
-       port's walk filled its page, and which then only hits without going idle, runs on and makes no reservation for
-       the other ports until it ends. This was found by reasoning and has no test.
+       lookup must be answered within the bounds of row 23. Seen to fail on ``tracker_turn_pointer_stuck.patch``.
+       With the current tracker, ``tracker_without_reservation.patch`` stops the run earlier at its assertion
+       ``one_alloc_under_reservation``. ``test_turn_on_hits`` builds the turn of a port whose only refused miss has
+       merged into another port's walk and which then streams hits without going idle, while port 0 is refused
+       against six ports on bank 0. With shared-cache hits it passes on commit 27ab01e, where a bank hit of the
+       turn's port ends the turn, and fails on ``tracker_turn_ignores_hits.patch`` (port 0 waits 188 completions
+       as the oldest, bound 187). With micro-cache hits it failed on 27ab01e in the same way, because those hits
+       never reach the tracker and the turn ran on until the port went idle (row 31). Both pass on the current
+       tracker, with worst waits of 83 and 108 completions. Since the record is now cleared on the merge, this test
+       no longer reaches a turn that only a bank hit can end, and ``tracker_turn_ignores_hits.patch`` passes it
+       (row 30).
+
+
+Reading of the tracker changes for closure
+------------------------------------------
+
+The tracker's allocation path was shortened, and the turn rules were completed, after the run records showed a
+1,181 ps allocation path at the slow corner. The changes were read against the plan and the Interface document, case
+by case, by someone who did not write them, and the pipeline model was extended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 30
+     - With all 16 tracker entries busy, port 1's miss of page 3 is refused and the turn goes to port 1. Port 0's miss
+       of page 3 takes a freed entry first, port 1's retry finds it filling and is tried again, and then hits once the
+       page is written. Port 1 holds no refused lookup, goes on hitting and is never idle, and a turn ended only on an
+       allocation, a merge or an idle port, so no reservation is made and the other ports' refused misses wait without
+       bound.
+     - high
+     - Before its reservation is made, a turn also ends when a lookup of its port hits in a bank. The registered bank
+       hit and its port enter the tracker beside the miss register. A port has at most one bank result a cycle, so a
+       hit and a miss of the turn's port never meet (assertion ``one_turn_result``).
+     - Pipeline model: a turn without a reservation must end or reserve at the first bank result of its port once
+       that port holds no refused lookup. ``make -C model faults`` catches ``hit-turn`` (``HIT_ENDS_TURN`` false)
+       after 31 cycles, and ``make model`` passes. Open: no bench test reaches this case on the current tracker, so
+       ``tracker_turn_ignores_hits.patch`` passes every bench run.
+   * - 31
+     - A port's record outlives its refused lookup. Port 3 is refused and recorded, then its miss merges into another
+       port's walk, which completes it. The turn later goes to port 3, which streams lookups that hit in its
+       micro-cache, so nothing reaches the tracker and the port is never idle. The turn runs on without a reservation
+       while the other ports are refused.
+     - high
+     - A port's record is cleared when one of its lookups takes an entry, merges or hits in a bank, and set again by
+       its next refusal. A port that made such progress in the cycle of its pick gives the turn up in the turn's first
+       cycle (Interface, Walks).
+     - ``test_turn_on_hits`` with micro-cache hits in ``+test=directed``: port 0 waits 83 completions as the oldest
+       (bound 187). It failed on commit cf180f6 and fails on ``tracker_record_outlives_progress.patch`` (port 0 waits
+       188 completions, bound 187).
+   * - 32
+     - The allocation cycle held the 40-bit compare of each lane's miss against all 16 entries, the no-match tree, the
+       free-entry choice and the data multiplexers into the new entry's page registers: 1,181 ps of logic at the slow
+       corner in run4.
+     - medium
+     - The compare runs a cycle ahead, on the page that each lane's miss register holds next, and is registered. An
+       entry allocated in that cycle takes its match bits from a compare of the lanes' pages. The tracker behaves
+       exactly as before in every cycle. The reading found no fault for back-to-back misses to one page in one lane or
+       in others, an entry freed from HOLD and allocated again, miss registers that hold for several cycles, or reset.
+     - Assertions ``compare_ahead_0`` to ``compare_ahead_3`` compare the registered bits with the direct compare in
+       every cycle of every bench run. A random test of the tracker alone (three seeds of 200,000 cycles, kept outside
+       the repository) found no difference, and two faulty variants failed the assertions within 15 cycles. The placed
+       netlist of run5 shows that the free-entry ranking still leaves a path of about 1,175 ps (runs/run5.rst).
+

@@ -478,8 +478,10 @@ later. At most 16 walks are outstanding, each with a different entry number, and
 cycle. The order in which walk requests are sent, and which entry a walk uses, are free.
 
 The tracker gives the ports turns for its entries. A port is recorded when one of its misses is refused because no entry
-is free. When no turn is running, the turn goes to the first recorded port at or after a round-robin pointer, and that
-port's record is cleared. During the turn, the first miss of that port that is refused because no entry is free reserves
+is free, and its record is cleared when one of its lookups takes an entry, merges or hits in a bank. When no turn is
+running, the turn goes to the first recorded port at or after a round-robin pointer, and that port's record is cleared.
+A port whose lookup takes an entry, merges or hits in the cycle in which it is picked gives the turn up in the turn's
+first cycle. During the turn, the first miss of that port that is refused because no entry is free reserves
 the next free entry, by its port and slot. While the reservation is held, a free entry is allocated only to the reserved
 miss, and other misses still merge with matching entries and are otherwise refused. Before the reservation is made, a
 free entry is allocated to any miss. The turn ends when the reserved miss takes an entry or merges, or, before a
@@ -498,8 +500,10 @@ oldest lookup of a port waits, each of the nine lookups behind it progresses at 
 takes an entry, merges or hits by the tenth turn of its port. After each turn of the port that does not serve it, the
 lookup is refused again within one retry round trip and records the port, so it waits at most ten retry round trips and
 80 turns in all. A younger lookup also waits for the lookups ahead of it, and up to nine lookups that arrive behind it
-can progress first, so it takes an entry or merges by the 19th turn of its port. A turn lasts at most one retry round
-trip before its reservation is made, plus the time until one entry is freed and one more round trip.
+can progress first, so it takes an entry, merges or hits by the 19th turn of its port. A turn goes only to a port
+with a refused lookup that has not gone on since, and that lookup returns to its bank within one retry round trip. A
+turn therefore lasts at most one retry round trip before its reservation is made, or two when the lookup comes back
+while the entry of its page is filling or held, plus the time until one entry is freed and one more round trip.
 
 The walker answers each walk request exactly once, with the ID of the request, in any order. A response is taken for its
 entry when its ID equals the ID of a walk that is outstanding. Every other response (another cluster, an earlier epoch,
