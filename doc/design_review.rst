@@ -351,8 +351,18 @@ by case, by someone who did not write them, and the pipeline model was extended.
        hit and a miss of the turn's port never meet (assertion ``one_turn_result``).
      - Pipeline model: a turn without a reservation must end or reserve at the first bank result of its port once
        that port holds no refused lookup. ``make -C model faults`` catches ``hit-turn`` (``HIT_ENDS_TURN`` false)
-       after 31 cycles, and ``make model`` passes. Open: no bench test reaches this case on the current tracker, so
-       ``tracker_turn_ignores_hits.patch`` passes every bench run.
+       after 31 cycles, and ``make model`` passes. ``test_turn_on_bank_hit`` in ``+test=directed`` builds the case
+       from a fabric reset. With 16 held walks and no port recorded, port 3's miss of page X is refused and port 3
+       takes the turn. Port 1's miss of X, accepted a cycle later, takes the entry of a held walk answered in
+       between, and its walk is answered at once. Port 3's retried miss finds that entry filling and then hits in
+       bank 1, while port 3 streams micro-cache hits and is never idle. The answer of the held walk is swept until
+       the pins show one walk for X, in the freed entry, and port 3 answered after port 1, which rules out a merge
+       and a walk of port 3's own. Port 0 on bank 3 then streams against six ports on bank 0, as in
+       ``test_turn_on_hits``. On the tracker of commit dccba17 the case is built with the held walk due 5 cycles
+       after port 3's accept edge, and port 0 waits at most 76 completions as the oldest (bound 187) and 111 from
+       the accept edge (bound 340). The test fails on ``tracker_turn_ignores_hits.patch`` (port 0 waits 188
+       completions as the oldest, bound 187), and its check of the case fails when the sweep stops before it is
+       built.
    * - 31
      - A port's record outlives its refused lookup. Port 3 is refused and recorded, then its miss merges into another
        port's walk, which completes it. The turn later goes to port 3, which streams lookups that hit in its

@@ -3486,6 +3486,64 @@ module pokhara_tlb_tb;
       turn_cycle();
   endtask
 
+  // port 0 on bank 3 against six ports on bank 0 while port 3 streams hits, then port 3 goes idle and everything
+  // still waiting is answered
+  task automatic turn_stress(string where);
+    longint start;
+    longint stress_start;
+
+    walk_hold = 1'b0;
+    walk_spacing = TURN_SPACING;
+    walk_latency_min = 40;
+    walk_latency_max = 40;
+    release_all_walks(1, 1);
+    waits_start();
+    turn_misses_on = 1'b1;
+    stress_start = walk_completions;
+    while (walk_completions - stress_start < OLDEST_BOUND + 24 && fatal == 0) begin
+      turn_cycle();
+      waits_check(where);
+    end
+
+    // streams stop
+    turn_watch = 1'b0;
+    turn_hits_on = 1'b0;
+    turn_misses_on = 1'b0;
+    to_send_flush();
+    start = now;
+    while (lookups_pending() > 0 && fatal == 0) begin
+      @(posedge clk);
+      waits_check(where);
+      if (now - start > lookup_timeout) begin
+        stop({where, ": lookups not answered after the streams stopped"});
+        break;
+      end
+    end
+    drain();
+    walk_log_enable = 1'b0;
+    walk_spacing = 0;
+  endtask
+
+  // port 3 never idle, and every hit of its stream answered at the latency of its kind
+  function automatic void turn_stream_check(string where, bit micro);
+    string kind;
+    int timed;
+    int other_latency;
+
+    kind = micro ? "micro-cache" : "shared-cache";
+    check(turn_idle_cycles == 0, $sformatf("%s: port 3 held no lookup in %0d cycles of its stream", where, turn_idle_cycles));
+    // lookups still queued when the stream stopped were flushed and have no response
+    timed = 0;
+    other_latency = 0;
+    foreach (turn_stream_tags[i])
+      if (responded(turn_stream_tags[i])) begin
+        timed++;
+        if (latency_of[turn_stream_tags[i]] != (micro ? MICRO_HIT_CYCLES : SHARED_HIT_CYCLES))
+          other_latency++;
+      end
+    check(timed > 0 && other_latency == 0, $sformatf("%s: %0d of %0d lookups of port 3 were not %s hits", where, other_latency, timed, kind));
+  endfunction
+
   task automatic test_turn_on_hits(bit micro);
     string where;
     string kind;
@@ -3497,13 +3555,10 @@ module pokhara_tlb_tb;
     int shared_tags[$];
     int shared_walks;
     int hit_walks;
-    int timed;
-    int other_latency;
     logic [31:0] retries;
     logic [31:0] merges_before;
     logic [31:0] merges_after;
     longint start;
-    longint stress_start;
     bit all_done;
     counters_t counts_before;
     counters_t counts_after;
@@ -3599,37 +3654,7 @@ module pokhara_tlb_tb;
     turn_cycles(40);
     turn_stream_tags.delete();
 
-    // port 0 on bank 3 against six ports on bank 0, while port 3 holds the turn
-    walk_hold = 1'b0;
-    walk_spacing = TURN_SPACING;
-    walk_latency_min = 40;
-    walk_latency_max = 40;
-    release_all_walks(1, 1);
-    waits_start();
-    turn_misses_on = 1'b1;
-    stress_start = walk_completions;
-    while (walk_completions - stress_start < OLDEST_BOUND + 24 && fatal == 0) begin
-      turn_cycle();
-      waits_check(where);
-    end
-
-    // port 3 goes idle, and everything still waiting is answered
-    turn_watch = 1'b0;
-    turn_hits_on = 1'b0;
-    turn_misses_on = 1'b0;
-    to_send_flush();
-    start = now;
-    while (lookups_pending() > 0 && fatal == 0) begin
-      @(posedge clk);
-      waits_check(where);
-      if (now - start > lookup_timeout) begin
-        stop({where, ": lookups not answered after the streams stopped"});
-        break;
-      end
-    end
-    drain();
-    walk_log_enable = 1'b0;
-    walk_spacing = 0;
+    turn_stress(where);
     check_counters(where, counts_after);
 
     shared_walks = 0;
@@ -3642,19 +3667,198 @@ module pokhara_tlb_tb;
     end
     check(shared_walks == 1, $sformatf("%s: %0d walks for page X, expected one", where, shared_walks));
     check(hit_walks == 0, $sformatf("%s: %0d walks for the pages that port 3 hits", where, hit_walks));
-    check(turn_idle_cycles == 0, $sformatf("%s: port 3 held no lookup in %0d cycles of its stream", where, turn_idle_cycles));
-    // lookups still queued when the stream stopped were flushed and have no response
-    timed = 0;
-    other_latency = 0;
-    foreach (turn_stream_tags[i])
-      if (responded(turn_stream_tags[i])) begin
-        timed++;
-        if (latency_of[turn_stream_tags[i]] != (micro ? MICRO_HIT_CYCLES : SHARED_HIT_CYCLES))
-          other_latency++;
-      end
-    check(timed > 0 && other_latency == 0, $sformatf("%s: %0d of %0d lookups of port 3 were not %s hits", where, other_latency, timed, kind));
+    turn_stream_check(where, micro);
     $display("%s: port 3 answered %0d hits, worst wait %0d walk completions as the oldest (bound %0d), %0d from the accept edge (bound %0d)",
              where, turn_hit_responses, worst_oldest_wait, OLDEST_BOUND, worst_accept_wait, ACCEPT_BOUND);
+  endtask
+
+  // The case of row 30 of the review table. With the tracker full of held walks and no port recorded, port 3's miss
+  // of page X in bank 1 is refused, and port 3 takes the turn at once. Port 1 looks up X one cycle later. One held walk
+  // is answered so that its entry is freed between the two misses' compares, port 1's miss takes it, and the walk for
+  // X is answered at once. The retried miss of port 3 then finds X's entry filling or held, which neither records the
+  // port nor makes a reservation, and later hits in bank 1. Port 3 streams micro-cache hits from before that hit to
+  // the end, so the hit is the only event that can end its turn. The moment at which the entry is freed is swept
+  // until the pins show the case: one walk for X, in the freed entry and after port 3's miss was accepted, and port 3
+  // answered after port 1. A merge into port 1's walk would have answered both ports in one cycle, and a walk of port
+  // 3's own would have answered port 3 first. The streams of test_turn_on_hits then run against the same bounds.
+  localparam int FILLING_PORT = 1;
+  localparam int FREED_OFFSET_FIRST = 0;
+  localparam int FREED_OFFSET_LAST = 16;
+
+  task automatic bank_hit_attempt(string where, int offset, output bit built, output page_t page_x);
+    page_t page;
+    page_t fillers[$];
+    int tags[$];
+    int refused_tag;
+    int filling_tag;
+    logic [31:0] retries_before;
+    logic [31:0] retries;
+    logic [3:0] freed_entry;
+    logic [3:0] page_entry;
+    int page_walks;
+    longint page_requested;
+    longint refused_at;
+    longint refused_answer;
+    longint filling_answer;
+    longint start;
+
+    // records, turn and pointer start from reset, and no miss is refused before port 3's
+    fabric_reset(RST_MIN_CYCLES);
+    after_reset();
+    reg_read(REG_COUNTERS + 8'(C_RETRIES), retries_before);
+    walk_hold = 1'b0;
+    walk_spacing = 0;
+    walk_latency_min = 20;
+    walk_latency_max = 20;
+    turn_hits_on = 1'b0;
+    turn_misses_on = 1'b0;
+    turn_watch = 1'b0;
+
+    // pages of port 3 as in test_turn_on_hits, of which the last two stay in its micro-cache
+    turn_hits.delete();
+    for (int batch = 0; batch < 2; batch++) begin
+      tags.delete();
+      for (int i = 0; i < 8; i++) begin
+        page = new_page(2, 8'h78);
+        turn_hits.push_back(page);
+        tags.push_back(send_access(HIT_PORT, page, ACCESS_READ, now + 2));
+      end
+      wait_tags(tags);
+    end
+    cycles(20);
+    turn_stream.delete();
+    turn_stream.push_back(turn_hits[14]);
+    turn_stream.push_back(turn_hits[15]);
+
+    // sixteen held walks fill the tracker without a refusal
+    walk_hold = 1'b1;
+    walk_log.delete();
+    walk_log_enable = 1'b1;
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      page = new_unmapped(0, 8'h72);
+      fillers.push_back(page);
+      void'(send_access(4 + i % 2, page, ACCESS_READ, now + 2));
+    end
+    wait_walk_count(TRACKER_ENTRIES);
+    cycles(20);
+    reg_read(REG_COUNTERS + 8'(C_RETRIES), retries);
+    check(retries == retries_before, $sformatf("%s: %0d retries before the miss of page X", where, retries - retries_before));
+    freed_entry = '0;
+    foreach (walk_log[i])
+      if (walk_log[i].vpn == fillers[0].vpn && walk_log[i].asid == fillers[0].asid)
+        freed_entry = walk_log[i].id[3:0];
+    walk_hold = 1'b0;
+    walk_latency_min = 0;
+    walk_latency_max = 0;
+
+    // port 3 misses X with an empty queue, port 1 one cycle later
+    turn_hits_on = 1'b1;
+    turn_cycles(30);
+    turn_hits_on = 1'b0;
+    turn_cycles(10);
+    page_x = new_page(1, 8'h79);
+    refused_tag = send_access(HIT_PORT, page_x, ACCESS_READ, now + 2);
+    filling_tag = send_access(FILLING_PORT, page_x, ACCESS_READ, now + 3);
+    refused_at = -1;
+    start = now;
+    while (refused_at < 0 && fatal == 0) begin
+      turn_cycle();
+      foreach (in_flight[HIT_PORT][i])
+        if (in_flight[HIT_PORT][i].tag == refused_tag)
+          refused_at = in_flight[HIT_PORT][i].accepted;
+      if (now - start > 20) begin
+        stop({where, ": port 3 did not accept its miss of page X"});
+        break;
+      end
+    end
+    release_walk(fillers[0].vpn, fillers[0].asid, refused_at + offset);
+    turn_hits_on = 1'b1;
+    turn_watch = 1'b1;
+    turn_idle_cycles = 0;
+    turn_hit_responses = 0;
+    turn_stream_tags.delete();
+    start = now;
+    while (!(responded(refused_tag) && responded(filling_tag)) && fatal == 0) begin
+      turn_cycle();
+      if (now - start > 600) begin
+        stop({where, ": lookups of page X not answered"});
+        break;
+      end
+    end
+
+    // outcome at the pins
+    page_walks = 0;
+    page_entry = '0;
+    page_requested = 0;
+    foreach (walk_log[i])
+      if (walk_log[i].vpn == page_x.vpn && walk_log[i].asid == page_x.asid) begin
+        page_walks++;
+        page_entry = walk_log[i].id[3:0];
+        page_requested = walk_log[i].requested;
+      end
+    built = 1'b0;
+    refused_answer = 0;
+    filling_answer = 0;
+    if (responded(refused_tag) && responded(filling_tag)) begin
+      refused_answer = accepted_of[refused_tag] + latency_of[refused_tag];
+      filling_answer = accepted_of[filling_tag] + latency_of[filling_tag];
+      built = page_walks == 1 && page_entry == freed_entry && page_requested > refused_at && refused_answer > filling_answer
+              && turn_idle_cycles == 0;
+    end
+    if (trace)
+      $display("%s: offset %0d, %0d walks for X in entry %0d (freed %0d) at %0d, port 3 accepted at %0d answered at %0d, port 1 answered at %0d",
+               where, offset, page_walks, page_entry, freed_entry, page_requested, refused_at, refused_answer, filling_answer);
+  endtask
+
+  task automatic test_turn_on_bank_hit();
+    string where;
+    page_t page_x;
+    int offset;
+    int page_walks;
+    int hit_walks;
+    bit built;
+    counters_t counts_after;
+
+    where = "turn on a bank hit";
+    lookup_timeout = 2 * (ACCEPT_BOUND + 40) * (TURN_SPACING + 1);
+    if (cycle_limit < now + 4 * lookup_timeout)
+      cycle_limit = now + 4 * lookup_timeout;
+    built = 1'b0;
+    offset = FREED_OFFSET_FIRST;
+    while (!built && offset <= FREED_OFFSET_LAST && fatal == 0) begin
+      bank_hit_attempt(where, offset, built, page_x);
+      if (!built) begin
+        turn_hits_on = 1'b0;
+        turn_watch = 1'b0;
+        release_all_walks(1, 1);
+        drain();
+        walk_log_enable = 1'b0;
+        offset++;
+      end
+    end
+    check(built, $sformatf("%s: no freed-entry offset from %0d to %0d built the case", where, FREED_OFFSET_FIRST, FREED_OFFSET_LAST));
+    if (!built)
+      return;
+
+    // hits queued behind the miss of X are not timed
+    turn_cycles(40);
+    turn_stream_tags.delete();
+    turn_stress(where);
+    check_counters(where, counts_after);
+
+    page_walks = 0;
+    hit_walks = 0;
+    foreach (walk_log[i]) begin
+      if (walk_log[i].vpn == page_x.vpn && walk_log[i].asid == page_x.asid)
+        page_walks++;
+      if (walk_log[i].asid == 8'h78)
+        hit_walks++;
+    end
+    check(page_walks == 1, $sformatf("%s: %0d walks for page X, expected one", where, page_walks));
+    check(hit_walks == 0, $sformatf("%s: %0d walks for the pages that port 3 hits", where, hit_walks));
+    turn_stream_check(where, 1'b1);
+    $display("%s: entry freed at offset %0d, port 3 answered %0d hits, worst wait %0d walk completions as the oldest (bound %0d), %0d from the accept edge (bound %0d)",
+             where, offset, turn_hit_responses, worst_oldest_wait, OLDEST_BOUND, worst_accept_wait, ACCEPT_BOUND);
   endtask
 
   // every port merges into another port's walk from 12 cycles before its response to 2 after, so that on each port
@@ -3696,6 +3900,7 @@ module pokhara_tlb_tb;
     test_tracker_progress();
     test_turn_on_hits(1'b0);
     test_turn_on_hits(1'b1);
+    test_turn_on_bank_hit();
   endtask
 
   // run
