@@ -272,25 +272,46 @@ proc loads_through_buffers {net} {
   }
   return $loads
 }
+
+# keep the port found for each net, because scan_en and clk each reach thousands of flops, and walking
+# every pin of such a net once per flop took about 15 minutes
+set port_of_net {}
 proc driving_port {net} {
+  global port_of_net
+  set walked {}
   while {1} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    set id [$net getId]
+    if {[dict exists $port_of_net $id]} {
+      set port [dict get $port_of_net $id]
+      break
     }
+    lappend walked $id
+    set port ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set port [$bterm getName]
+        break
+      }
+    }
+    if {$port ne ""} break
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq ""} { return "" }
+    if {$driver eq ""} break
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
       set net [[$driver findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
       set net [[$driver findITerm A] getNet]
     } else {
-      return ""
+      break
     }
   }
+  foreach id $walked {
+    dict set port_of_net $id $port
+  }
+  return $port
 }
 set scan_flops {}
 foreach inst [$block getInsts] {

@@ -122,10 +122,11 @@ check-floorplan-fails: $(FLOW_CHECK_DB)
 	  echo "check-floorplan-fails: the check passed a turned macro"; exit 1; \
 	else echo "check-floorplan-fails: the check failed as it should"; fi
 
-# sign-off's early checks on the placed database
+# sign-off's early checks on the placed database, with the command's own number of jobs unless SIGNOFF_EARLY_JOBS is set
+SIGNOFF_EARLY_JOBS ?=
 .PHONY: signoff-early
 signoff-early: $(FLOW_CHECK_DB)
-	$(SIGNOFF) run signoff/pokhara_tlb.toml --early $<
+	$(SIGNOFF) run signoff/pokhara_tlb.toml --early $< $(if $(SIGNOFF_EARLY_JOBS),-j $(SIGNOFF_EARLY_JOBS))
 
 # congestion and the layout picture of the placed design
 .PHONY: place-report

@@ -2,7 +2,8 @@
 
 CHECKS_BUILD ?= build/checks
 CHECKS_FLOW ?= build/flow
-CHECKS_OPENROAD ?= openroad -no_init -no_splash -exit -threads 4
+CHECKS_THREADS ?= 4
+CHECKS_OPENROAD ?= openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS)
 CHECKS_PYTHON ?= python3
 
 .PHONY: scan-flush scan-flush-fails xcheck xcheck-fails slvt-share slvt-share-fails
@@ -12,8 +13,9 @@ SCAN_FLUSH_DB ?= $(CHECKS_FLOW)/4_scan.odb
 SCAN_FLUSH_CHAINS ?= $(CHECKS_FLOW)/4_scan_chains.txt
 SCAN_FLUSH_BUILD := $(CHECKS_BUILD)/scan_flush
 SCAN_FLUSH_NETLIST := $(SCAN_FLUSH_BUILD)/4_scan.v
+SCAN_FLUSH_JOBS ?= 4
 scan_flush = timeout 1500 $(CHECKS_PYTHON) scripts/scan_flush/scan_flush.py --chains $(SCAN_FLUSH_CHAINS) \
-  --model tb/cells/fakeram_256x128.v --jobs 4
+  --model tb/cells/fakeram_256x128.v --jobs $(SCAN_FLUSH_JOBS)
 
 $(SCAN_FLUSH_NETLIST): $(SCAN_FLUSH_DB)
 	mkdir -p $(@D)
