@@ -12,18 +12,26 @@ $(FLOW_BUILD)/8_route.odb: export FLOW_ROUTE_STEP := detailed
 $(FLOW_BUILD)/8_route.odb: $(call flow_inputs,$(FLOW_BUILD)/7_groute.odb flow/route.tcl $(FLOW_BACK_COMMON))
 	@$(call flow_run,route,8_route)
 
-# timing repair on the extracted parasitics of the routed block, then the touched nets and their neighbours
-# routed again; not yet in the chain to fill and GDS
+# timing repair on the extracted parasitics of the routed block, then routing of the changed nets; where the
+# router finds no access to pins beside the new cells, every signal net is routed again on the global routes
 $(FLOW_BUILD)/9_eco_placed.odb: export FLOW_ECO_STEP := repair
 $(FLOW_BUILD)/9_eco_placed.odb: $(call flow_inputs,$(FLOW_BUILD)/8_route.odb flow/eco.tcl $(FLOW_BACK_COMMON))
 	@$(call flow_run,eco,9_eco_placed)
 
-$(FLOW_BUILD)/9_eco.odb: export FLOW_ECO_STEP := route
 $(FLOW_BUILD)/9_eco.odb: $(call flow_inputs,$(FLOW_BUILD)/9_eco_placed.odb flow/eco.tcl $(FLOW_BACK_COMMON))
-	@$(call flow_run,eco,9_eco)
+	@mkdir -p $(FLOW_BUILD)/logs; start=$$(date +%s); \
+	if FLOW_ECO_STEP=route $(flow_openroad) flow/eco.tcl > $(FLOW_BUILD)/logs/9_eco_route.log 2>&1; then \
+	  echo "9_eco changed nets routed alone"; \
+	elif FLOW_ECO_STEP=reroute $(flow_openroad) flow/eco.tcl > $(FLOW_BUILD)/logs/9_eco_reroute.log 2>&1; then \
+	  echo "9_eco changed nets failed to route alone ($$(grep -m1 -o 'DRT-[0-9]*' $(FLOW_BUILD)/logs/9_eco_route.log)); every signal net routed again"; \
+	else \
+	  rm -f $@; grep -E 'ERROR|Error' $(FLOW_BUILD)/logs/9_eco_reroute.log | tail -20; \
+	  echo "9_eco failed, see $(FLOW_BUILD)/logs/9_eco_route.log and 9_eco_reroute.log"; exit 1; \
+	fi; \
+	echo "9_eco $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/logs/times.txt
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds &: \
-  $(call flow_inputs,$(FLOW_BUILD)/8_route.odb flow/final.tcl $(FLOW_BACK_COMMON))
+  $(call flow_inputs,$(FLOW_BUILD)/9_eco.odb flow/final.tcl $(FLOW_BACK_COMMON))
 	@$(call flow_run,final,final)
 
 .PHONY: cts groute route eco final

@@ -2,13 +2,17 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 source [file join $project_root flow timing.tcl]
 
 set step $::env(FLOW_ECO_STEP)
-if {$step ni {repair route}} {
-  error "eco: FLOW_ECO_STEP is $step, not repair or route"
+if {$step ni {repair route reroute}} {
+  error "eco: FLOW_ECO_STEP is $step, not repair, route or reroute"
 }
 
-read_db [file join $build_dir [dict get {repair 8_route.odb route 9_eco_placed.odb} $step]]
+read_db [file join $build_dir [dict get {repair 8_route.odb route 9_eco_placed.odb reroute 9_eco_placed.odb} $step]]
 set_dont_use $dont_use_cells
 source [file join $platform_dir setRC.tcl]
+# the router keeps clock nets on their own layers only when it knows them as clocks, and the SDC is read
+# after global route (run5's log: Found 0 clock nets)
+create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
@@ -78,65 +82,49 @@ if {$step eq "repair"} {
   exit
 }
 
-# The router finds no access point on some untouched pins beside the moved and added cells while their old
-# wires stand (DRT-1231), so the wires of every net on a cell within two micrometres of a cell whose net lost
-# its wire are taken up too. Clock nets keep their wires.
 set timing [file join $report_dir 9_eco_timing.rpt]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {2 * $dbu}]
-set bucket_size [expr {10 * $dbu}]
-set buckets {}
-set open {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend buckets [expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}] $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
-      lappend open $inst
-      break
-    }
-  }
-}
-set cleared 0
-foreach inst $open {
-  set box [$inst getBBox]
-  set x0 [expr {([$box xMin] - $reach) / $bucket_size}]
-  set x1 [expr {([$box xMax] + $reach) / $bucket_size}]
-  set y0 [expr {([$box yMin] - $reach) / $bucket_size}]
-  set y1 [expr {([$box yMax] + $reach) / $bucket_size}]
-  for {set bx $x0} {$bx <= $x1} {incr bx} {
-    for {set by $y0} {$by <= $y1} {incr by} {
-      if {![dict exists $buckets $bx,$by]} continue
-      foreach other [dict get $buckets $bx,$by] {
-        set near [$other getBBox]
-        if {[$near xMin] > [$box xMax] + $reach || [$near xMax] < [$box xMin] - $reach} continue
-        if {[$near yMin] > [$box yMax] + $reach || [$near yMax] < [$box yMin] - $reach} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-          set wire [$net getWire]
-          if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr cleared
-          }
-        }
-      }
-    }
-  }
-}
-puts "eco: [llength $open] cells with unrouted nets; wires of $cleared more nets beside them taken up"
-
-set drc [file join $report_dir 9_eco_drc.rpt]
-detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
-set violations [drt::detailed_route_num_drvs]
 set summary [file join $report_dir 9_eco.txt]
-set channel [open $summary w]
+set drc [file join $report_dir 9_eco_drc.rpt]
+
+# First only the nets that lost their wires are routed. The router can find no access point for untouched pins
+# beside the new cells while the old wires stand (DRT-1231 on run4), and the make rule then runs the reroute step.
+if {$step eq "route"} {
+  if {[catch {detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1} message]} {
+    puts "eco: routing the changed nets alone failed: $message"
+    exit 3
+  }
+  set channel [open $summary w]
+  puts $channel "changed nets routed alone"
+  close $channel
+}
+
+# Every signal wire is taken up and routed again on the global routes of the repair step; the clock keeps its
+# wires, so the tree's arrivals stay as repaired.
+if {$step eq "reroute"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco: wires of $cleared signal nets taken up"
+  detailed_route -output_drc $drc -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+  set channel [open $summary w]
+  puts $channel "every signal net routed again, $cleared nets"
+  close $channel
+}
+
+set violations [drt::detailed_route_num_drvs]
+set channel [open $summary a]
 puts $channel "router violations $violations"
-puts $channel "cells with unrouted nets [llength $open]"
-puts $channel "nets beside them routed again $cleared"
 close $channel
+if {$violations} {
+  error "eco: the router leaves $violations violations, see $drc"
+}
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
 }
