@@ -10,6 +10,10 @@ read_db [file join $build_dir [dict get {global 6_cts.odb detailed 7_groute.odb}
 set_dont_use $dont_use_cells
 source [file join $platform_dir setRC.tcl]
 
+# the router keeps clock nets on their own layers only when it knows them as clocks, and the SDC is read
+# after global route (run5's log: Found 0 clock nets)
+create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
