@@ -316,8 +316,12 @@ balanced branches of the tree. Sign-off holds the port registers within its port
 arrival at every corner, and the clock tree's target for them is 30 ps. The tree builder leaves the gated registers
 25 to 45 ps ahead of the free ones, and since they are the majority they would pull the mean away from every port
 register. After the tree is built, each gate whose registers arrive more than 10 ps ahead of the free registers' mean
-gets buffers ahead of its clock pin until they do not. The tree is routed on M5 to M7, so that its horizontal trunks
-cross the macro row on M6. The macro clock pins are taken off the net
+gets buffers ahead of its clock pin until they do not, and the same balance runs again on global-route parasitics,
+because routed wires delay the free tree more than the short gated branches. A clock buffer of four loads or more
+that legalization left on the far side of a macro from its loads is moved to the centre of its loads, when that centre
+is clear of the macros. The tree is meant to be routed on M5 to M7, so that its horizontal trunks cross the macro row on
+M6; the route stage creates the clocks before global route, since without them the router treats the clock nets as
+signals (run5). The macro clock pins are taken off the net
 while the tree is built. Each macro then gets a clock buffer of its own beside its clock pin, driven from the first net up
 the tree of its input registers that arrives at least 60 ps (FF) ahead of their mean, so that the macro's 50 ps hold on
 its inputs is met with few delay cells and its read data leaves early.
@@ -674,13 +678,43 @@ register count is 15,733 with four entries, so the register area of the outline 
 cells take about 6,000 um2 instead of 3,300 um2. The floorplan is sized from the synthesized area, as the section
 Floorplan describes.
 
+The planned size is therefore corrected to about 95,000 placed cells, twice the estimate of 47,000 instances, with
+the function neither cut nor padded. The estimate counted about 14,000 registers at a few gates each, but the
+fully associative micro-caches compare every entry in one cycle, the tracker compares four lanes against 16 entries,
+and the crossbars and the 576-bit bus stages add wide multiplexers and registers. After synthesis, scan flops take
+the place of every register, and placement adds the port buffers and the repair that the 800 MHz target asks for. The
+size check of the sign-off configuration allows 1.5 times the locked 94,000 cells.
+
+.. list-table:: Cell counts of the full-size block
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - stage
+     - cells
+     - run
+   * - flat mapping, four micro entries
+     - 72,808
+     - MICRO_ENTRIES sizing
+   * - placed, before the tree
+     - 94,144
+     - run4
+   * - placed, before the tree
+     - 96,164
+     - run5 (tracker compare a cycle ahead)
+   * - after the tree and its repair
+     - 104,741
+     - run5
+   * - routed, taps and fill aside
+     - 107,271
+     - run4
+
 
 Protocol models
 ---------------
 
 The miss, merge, fill and invalidation protocol is checked by two Murphi models in ``model/``, run with
 ``make model`` outside CI (Rumur, verifier compiled with ``-O2 -mcx16``, two threads). Each run is
-limited to five minutes and fails on any error, time-out or crash. ``make -C model faults`` injects eight
+limited to five minutes and fails on any error, time-out or crash. ``make -C model faults`` injects nine
 faults, one at a time, and passes only when each is caught with a counterexample.
 
 Both models use the smallest configuration in which requests collide: two ports with two slots, one bank
@@ -777,6 +811,18 @@ turns for longer runs.
      - 200,828
      - 20 s
      - caught
+   * - pipeline, ``HIT_ENDS_TURN`` false
+     - 346,684
+     - 44 s
+     - caught
 
 Before the turns, the scalarset pages and the fourth page, the pipeline model reached 983,797 states in
 120 s.
+
+A turn without a reservation also ends at the first bank result of its port once that port holds no refused
+lookup (``HIT_ENDS_TURN``, review table row 30). The model checks it, and with the rule off it fails after 31 cycles:
+port 1's refused miss of page 3 is retried while port 0's walk of that page fills, then hits, and port 1's turn runs
+on. With the rule, ``pipeline`` reached 357,272 states in 113 s and ``pipeline-passes`` 3,546,271 states in 275 s, on
+a loaded machine and close to the five-minute limit. The models have no micro-caches, so the record rule of review
+table row 31 (a port's record cleared by the progress of its lookups) is not modeled; the bench's
+``test_turn_on_hits`` covers it.

@@ -142,3 +142,12 @@ run's own reports. A dash means that the stage does not give the figure.
      - 0
      - 0 (sign-off deck)
      - 15,975
+   * - run5, compare ahead, clock buffers across the memories (run5.rst)
+     - cf180f6
+     - global route, stopped in overflow
+     - +5.6 ps (after the tree, placement estimate)
+     - 0
+     - +8.4 ps (after the tree)
+     - 1,518 (a separate global route with five extra iterations)
+     - -
+     - 15,955 (after the tree)
