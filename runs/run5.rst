@@ -71,6 +71,34 @@ result register in the channels) twenty comparator loads in the tracker, so the 
 entry registers toward the banks. A layer adjustment of 0.15 in place of 0.25 still left 473 overflows after five
 iterations, so the cause is the placement, not the margin.
 
+The same five-iteration global route on run5's earlier databases separates the stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - total overflow
+     - M4
+     - M6
+   * - after global placement (``5_1_global_place.odb``)
+     - 24
+     - 10
+     - 13
+   * - after placement repair (``5_place.odb``)
+     - 1,038
+     - 415
+     - 573
+   * - after the tree and its repair (``6_cts.odb``)
+     - 1,518
+     - 510
+     - 921
+
+The overflow comes with placement repair (to 96,164 cells, buffering of the tracker's wide nets where its
+cells stand in the channels) and grows with the tree's repair. A global placement of commit aa4ed74 with the
+tracker's 14,464 cells put in an INCLUSIVE region over the north band (``dbRegion``) did not keep them there: the
+placement picture again shows tracker cells down the west side and along the south edge of the memory row, and its
+log initializes only the top-level region. It was stopped before placement repair.
+
 The same log shows ``[INFO GRT-0019] Found 0 clock nets.``: the route stage reads no clock before global route, so
 the router treats the clock nets as signals and ``set_routing_layers -clock M5-M7`` does not bind them. The run records
 that describe the clock on M5 to M7 rest on the tree builder's own estimate.

@@ -9,74 +9,88 @@ and the walks in flight. A register port on its own 100 MHz clock carries the en
 injection and counters. The block also carries two pipeline stages of the memory controller's 576-bit read-return
 bus from the west edge to the east edge. It is implemented flat on ASAP7 at 800 MHz.
 
-![routed block](runs/route_layout.png)
+![placed block, each unit in a colour of its own](runs/run5_place_units.png)
 
-The picture is the routed block of run4 (runs/run4.rst): the eight macros in the middle row with logic in
-the bank channels, the ports, crossbars and tracker in the south band, the bus stages in the west and east columns.
+The picture is run5's placed block (`make unit-picture`): the eight macros in the middle row with the banks' logic
+(cyan) in the channels, the engine ports (green) and crossbars (yellow) in the south band, the tracker (magenta) and
+the invalidation and register units (red) in the north band, and the bus stages (dark green) in the west and east
+columns. The tracker also spreads down the two western channels, which is the cause of run5's routing overflow
+(runs/run5.rst).
 
 ## Status
 
-The block is **not signed off**. It has been taken through routing, fill and GDS, and the sign-off command has
-run whole in both modes at every corner on the frozen RTL, last in run4 (SIGNOFF FAIL, 25 checks passed; failed:
-electrical; open: slack, clocks). Its misses are listed in signoff/pending with their figures, its worst paths
-are in runs/run4_paths.txt and its figures in runs/signoff.csv.
+The block is **not signed off**, and release 1.0 has not been made. The last whole sign-off run is run4 (commit
+2fe414f, SIGNOFF FAIL, 25 checks passed; failed: electrical; open: slack, clocks), on the RTL before the tracker
+changes below. Its misses stand in signoff/pending with their figures, its worst paths in runs/run4_paths.txt and its
+figures in runs/signoff.csv.
 
-**RTL freeze** is declared at commit 622b492. Later RTL changes need a reason from a report, a review or a
-failing test.
+Since run4 the tracker's page compare runs a cycle ahead of the allocation, and two faults of its turns were found and
+fixed (review table rows 30 to 32). run5 (commit cf180f6) took the compare through the clock tree, but the placed
+tracker spread into the bank channels and global route overflowed, so run5 was stopped there and reached no
+sign-off (runs/run5.rst). The RTL at the head of main adds the record rule of row 31 and has passed every bench run,
+but has not been through the flow.
 
 ## Targets and results
 
 Figures come from the run named beside them; runs/README.rst lists the runs with their commits. Paths through the
-macros rest on the memory's typical-only view with a 10% derate, so those figures are estimates.
+macros rest on the memory's typical-only view with a 10% derate, so those figures are estimates. Run4's figures are of
+the RTL before the tracker changes.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock at SS with OCV and 38 ps uncertainty | 1.25 ns, setup met | -70.3 ps, 616 endpoints (tracker allocation; run3: -61.2 ps) | run4, sign-off |
-| hold at every corner | met | -12.8 ps at FF (346 endpoints), -5.3 ps at TT (run3: -21.3 ps at FF) | run4, sign-off |
+| fabric clock at SS with OCV and 38 ps uncertainty | 1.25 ns, setup met | -70.3 ps, 616 endpoints (tracker allocation) | run4, sign-off |
+| | | +5.6 ps after the tree on placement estimates; the free-entry ranking leaves a 1,175.7 ps tracker path with ideal clocks | run5, clock tree |
+| hold at every corner | met | -12.8 ps at FF (346 endpoints), -5.3 ps at TT | run4, sign-off |
 | signal slew | at most 320 ps | 316 pins over at SS (worst 513 ps), 8 at TT, 6 at FF; one pin over its capacitance limit | run4, sign-off |
-| port registers against the mean clock arrival | within 30 ps (plan), 62.5 ps (sign-off) | 87.3 ps at SS, 82.3 ps at TT, 79.9 ps at FF, 264 of 2,260 over (bus columns late; run3: 114.1 ps at SS) | run4, sign-off |
+| port registers against the mean clock arrival | within 30 ps (plan), 62.5 ps (sign-off) | 87.3 ps at SS, 264 of 2,260 over (bus columns late) | run4, sign-off |
+| | | 65.4 ps at SS after the tree (bus columns 17.6 ps; the walker and invalidation registers late) | run5, clock tree |
 | clock-pin slew at TT | at most 60 ps | passed | run4, sign-off |
 | static IR drop at TT, bumps 50 um apart | at most 3% per rail | sign-off ir passed; the flow's own analysis at SS read 1.9% on VDD and 2.1% on VSS | run4, sign-off |
-| power at TT with the workload's activity | - | 70.5 mW (run1: 70.8 mW, 42.5 mW of it the macros at 3 mW) | run4, sign-off |
+| power at TT with the workload's activity | - | 70.5 mW (42.5 mW of it the macros at 3 mW) | run4, sign-off |
 | DRC and LVS | kit deck, no class beyond a stock block's | LVS passed; DRC passed (0 judged violations on 103 of 513 windows) | run4, sign-off |
 | final netlist against the RTL | sign-off rtl and equiv | both passed; four bank-number bits that synthesis ties off are listed as recoded | run4, sign-off |
-| micro-cache hit latency | at most 3 cycles | 3 | bench `+test=latency` |
-| shared-cache hit latency | at most 7 cycles | 7 | bench `+test=latency` |
-| micro lookups a cycle | 8 | 8.000 | bench `+test=workload` |
-| shared lookups a cycle | 4 | 4.000 (3.296 on random pages) | bench `+test=workload` |
-| SLVT share | at most 25% of cells | 13.95% | run4, `make slvt-share` |
-| outline and utilization | about 1.4:1 at 52% | core 257.90 x 184.14 um within the rows (1.40:1), 52.0% at the floorplan, 57.7% placed | run4, `make check-floorplan` |
-| signal layers | M2 to M7, M8 and M9 for power | 0 signal nets above M7 | run4, `make check-floorplan` |
-| planned size | about 47,000 placed instances | 94,144 cells placed before the tree, 107,271 after routing (taps and fill aside) | run4 |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `signoff run --only coverage` (CI) |
-| mutants | sign-off's bars | 30 of 30, 18 of 20 in control logic (both survivors change nothing at the pins, review table rows 22 and 29) | `signoff run --only mutants` (CI) |
+| micro-cache hit latency | at most 3 cycles | 3 | bench `+test=latency`, HEAD |
+| shared-cache hit latency | at most 7 cycles | 7 | bench `+test=latency`, HEAD |
+| micro lookups a cycle | 8 | 8.000 | bench `+test=workload`, HEAD |
+| shared lookups a cycle | 4 | 4.000 (3.355 on random pages) | bench `+test=workload`, HEAD |
+| SLVT share | at most 25% of cells | 13.95% (run5 after the tree: 14.9%) | run4, `make slvt-share` |
+| outline and utilization | about 1.4:1 at 52% | core 258.77 x 185.22 um (1.397:1), 51.8% at the floorplan | run5, floorplan |
+| die area (locked goal) | at most 49,900 um2 | 49,866 um2 (263.088 x 189.540 um) | run5, floorplan |
+| signal layers | M1 to M7 for signals, M8 and M9 for power | 0 signal nets above M7 | run4, `make check-floorplan` |
+| planned size | about 47,000 placed instances | 96,164 cells placed before the tree, 104,741 after it (run5); 107,271 after routing (run4); taps and fill aside | run4, run5 |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | CI trial on cdfdb30 |
+| mutants | sign-off's bars (26 of 30, 14 of 20 in control logic) | 29 of 30, 17 of 20 in control logic; two survivors are rows 22 and 29 of the review table, two are open (see below) | CI trial on cdfdb30 |
 
 The synthesized netlist is about twice the planned size even with the smallest micro-cache (four entries), with
-the function neither cut nor padded (runs/micro_entries.rst). The sign-off command's size check allows 1.5 times
-the locked 94,000 cells.
+the function neither cut nor padded (doc/plan.rst, First synthesis). The sign-off command's size check allows 1.5
+times the locked 94,000 cells.
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst, doc/interface.rst, doc/design_review.rst, doc/integration.rst); the RTL
-of every unit at full size, frozen; the protocol models (`make model`, eight faults caught by `make -C model
-faults`); the testbench with twelve runs, coverage and mutants in CI; the constraints of both modes; the flow from
-synthesis to GDS and the hand-off views; the project's own checks (scan flush through all 16 chains, four-state
-reset check, SLVT share, floorplan and scan targets, the static drop set-up, no withdrawn memory in the synthesized
-and the final netlist), each seen to fail on a bad input.
+Closed: the specification (doc/plan.rst, doc/interface.rst with the outcome of every case in which requests meet,
+doc/design_review.rst, doc/integration.rst); the RTL of every unit at full size; the protocol models (`make model`,
+nine faults caught by `make -C model faults`); the testbench with twelve runs, coverage and mutants in CI, with the
+tracker's wait bound taken from the Interface document; the constraints of both modes; the flow from synthesis to GDS
+and the hand-off views with a read-back of every view (`make views-readback`, failing demonstration
+`make views-readback-fails`); the hand-off record generator (`make handoff-record`); the project's own checks (scan
+flush through all 16 chains, four-state reset check, SLVT share, floorplan and scan targets, the static drop set-up,
+no withdrawn memory in the synthesized and the final netlist), each seen to fail on a bad input.
 
-Open (details in signoff/pending and doc/design_review.rst):
+Open (details in signoff/pending, runs/run5.rst and doc/design_review.rst):
 
-- setup at SS and hold at FF on the extracted parasitics of the routed block: the tracker's allocation paths lose
-  about 75 ps between the global-route estimate and extraction, most of it as skew between the free tree and
-  the tracker entry gates (runs/run4.rst).
-- slew on long port and tracker nets at SS.
-- port registers: the bus columns arrive up to 87 ps after the mean at SS, over sign-off's 62.5 ps, behind trunk
-  buffers that stand far from their loads across the memory row.
-- the ECO stage (`make eco`, repair on the extracted parasitics of the routed block, then routing) repairs setup
-  to -8.7 ps on run4, but no way of routing again has yet kept the untouched wires and joined every net
-  (runs/eco_second.rst); it is not in the chain to fill.
-- a tracker turn whose port has no refused miss left and only hits can run on without a reservation (found by
-  reasoning, no test, review table row 28).
+- routing of the current RTL: the tracker spreads into the bank channels, and after placement repair global route
+  overflows around bank 1's channel (1,038 overflows on run5's placement, 1,518 after the tree). A region for the
+  tracker was tried (type INCLUSIVE); global placement did not keep to it.
+- setup at SS: the allocation path now runs through the ranking of free entries (1,175.7 ps with ideal clocks in run5),
+  and the broadcast's 16-way selection of an entry's page is the worst path after the tree.
+- slew, hold at FF and TT, and the port registers as run4 left them; in run5 the bus columns came within 17.6 ps of
+  the mean after the tree, but the walker and invalidation registers were 65.4 ps late.
+- the ECO stage is in the chain to fill but has not yet run: no routed database was made this time.
+- release 1.0: not made, since no run of the current design reached sign-off.
+- the record rule of review row 31 is not in the pipeline model, which has no micro-caches.
+- two mutants of the current tracker survive the bench: one writes a lane's registered compare into another lane's row
+  (a miss in that bank then takes a second entry for a page whose walk is outstanding), and one inverts the case of
+  the replay marking for an invalidation by ID. Both leave the bars met (29 of 30, 17 of 20); better tests are next.
 
 ## Layout of the repository
 
@@ -103,12 +117,17 @@ Icarus Verilog, KLayout, Python 3 and Tcl. `make model` also needs Debian's `rum
 
     bash .ci/run
 
-This runs `make ci`: the bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`,
-the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply), the floorplan and memory checks with their failing demonstrations,
-`signoff run --early` on the placed database, the scan flush, the four-state reset check and the SLVT share, each
-with a bad-input run.
+This runs `make ci`, whose steps run side by side at pinned thread counts (at most 15 threads at a time): the
+bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants` (6 jobs); the flow through
+global placement on 8 threads (which fails on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply), placed without timing-driven weights to save about 600 s; the floorplan and
+memory checks with their failing demonstrations; `signoff run --early` on the placed database; the scan flush, the
+four-state reset check and the SLVT share, each with a bad-input run. One synthesis serves every step that reads it.
+Each step's time, with its start and end, goes to build/ci/times.txt. In a clean clone of cdfdb30 on this 15-core
+machine the whole CI took 915 s, with 13 steps passed; the critical path is synthesis (303 s), floorplan, grid and
+scan (267 s), global placement and the early sign-off run (148 s), and the function step (583 s) runs beside it.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the views, runs the sign-off command and the
 project's own checks, and writes the time of each stage to build/signoff/times.txt (about five hours on 8 threads).
-Other targets: `make bench`, `make model`, `make place`, `make views`, `make pictures`, `make function`.
+Other targets: `make bench`, `make model`, `make place`, `make views`, `make views-readback`, `make handoff-record`,
+`make pictures`, `make unit-picture`, `make function`.
