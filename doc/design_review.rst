@@ -388,4 +388,24 @@ by case, by someone who did not write them, and the pipeline model was extended.
        every cycle of every bench run. A random test of the tracker alone (three seeds of 200,000 cycles, kept outside
        the repository) found no difference, and two faulty variants failed the assertions within 15 cycles. The placed
        netlist of run5 shows that the free-entry ranking still leaves a path of about 1,175 ps (runs/run5.rst).
+   * - 33
+     - A mutant of the registered compare (``entry_equal_q``) moves lane 0's match bit for entry 9 into lane 2's row in
+       the cycle entry 9 is allocated. A second miss of the same page and ID one cycle behind in lane 0 then takes a new
+       entry, and a second walk is sent for one page and ID. It survived the bench, because the assertions
+       ``compare_ahead_0`` and ``one_entry_per_page`` are left out of mutant runs.
+     - medium
+     - None in the design. The walker model checks at every walk request that no walk of that page and ID is
+       outstanding (Interface, Walks).
+     - ``test_merge_pairs`` in ``+test=walks``: two and three ports on one page and ID in the same and the next cycle,
+       over every bank and tracker entry pair, with the walk and merge counters. Fails on
+       ``tracker_lane_compare_row_swapped.patch`` (a second walk while the first is outstanding).
+   * - 34
+     - A mutant of the replay marking of tracker entry 0 marks every walk of that entry for an invalidation by ID, and
+       only walks of the request's ID for an invalidation of everything. The bench invalidated only with walks of the
+       request's own ID in flight.
+     - medium
+     - None in the design. The Interface document replays only matched walks (Invalidation).
+     - ``test_replay_other_id`` in ``+test=invalidation``: walks of two IDs in all 16 entries under an invalidation by
+       ID and one of everything, counting the walks sent again after the completion. Fails on
+       ``tracker_id_mark_case_inverted.patch``.
 

@@ -534,8 +534,8 @@ A walk in flight matches an invalidation by address when its VA[43:21] and ID eq
 is not known until it returns. It matches an invalidation by ID when its ID is equal, and every walk in flight matches
 an invalidation of everything. A matched walk is replayed. Its response, taken after the completion, is discarded, and
 the same walk is sent again with the same ID. The lookups waiting on it are answered from the second response. A walk
-for a 4 KB page next to the invalidated one in the same 2 MB region can be replayed too. That costs a walk and nothing
-else.
+that does not match is not replayed, except that a walk for a 4 KB page next to the invalidated one in the same 2 MB
+region can be replayed too. That costs a walk and nothing else.
 
 .. list-table:: Lookups against an invalidation
    :header-rows: 1

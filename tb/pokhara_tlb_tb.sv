@@ -1029,6 +1029,7 @@ module pokhara_tlb_tb;
     walk_latency_max = 30;
     test_permission_slots();
     test_tracker_asids();
+    test_merge_pairs();
 
     // eight ports merge on one walk
     check_counters("start", counts_before);
@@ -1327,6 +1328,7 @@ module pokhara_tlb_tb;
         send_page((i + 1) % NUM_PORTS, others[i], now + 2);
       drain();
     end
+    test_replay_other_id();
 
     // every kind against traffic, with back-pressure on the completion
     inv_rsp_ready_percent = 60;
@@ -1337,6 +1339,74 @@ module pokhara_tlb_tb;
     drain();
     check_counters("invalidation", values);
     check(inval_completed > 12, $sformatf("only %0d invalidations completed", inval_completed));
+  endtask
+
+  // Walks of two IDs fill the tracker under an invalidation by the first ID, then under one of everything that
+  // carries the first ID. Only matched walks are sent again after the completion, and lookups that join after it
+  // never get the old translation. The IDs alternate by entry and swap in the second round, so with the lowest free
+  // entry taken first every entry holds a walk of the other ID once under each kind.
+  task automatic test_replay_other_id();
+    logic [7:0] ids [2] = '{8'h3c, 8'hc3};
+    page_t pages[$];
+    bit matched[$];
+    counters_t counts_before;
+    counters_t counts_after;
+    bit [TRACKER_ENTRIES-1:0] entries_other;
+    int expected_walks;
+    int again;
+
+    for (int kind = INVAL_ASID; kind <= INVAL_ALL; kind++) begin
+      entries_other = '0;
+      for (int round = 0; round < 2; round++) begin
+        cycles(10);
+        check_counters("replay by ID", counts_before);
+        walk_hold = 1'b1;
+        pages.delete();
+        matched.delete();
+        for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+          pages.push_back(new_page(i % 4, ids[(i + round) % 2]));
+          matched.push_back(kind == INVAL_ALL || pages[i].asid == ids[0]);
+          send_page(i % NUM_PORTS, pages[i], now + 2);
+          wait_walk(pages[i].vpn, pages[i].asid);
+        end
+        foreach (walks[j])
+          if (!walks[j].foreign && walks[j].asid == ids[1])
+            entries_other[walks[j].id[3:0]] = 1'b1;
+        walk_log.delete();
+        walk_log_enable = 1'b1;
+        foreach (pages[i])
+          if (matched[i])
+            remap(pages[i]);
+        inval_to_send.push_back('{kind: 2'(kind), va: address_of(pages[0]), asid: ids[0], not_before: now + 2});
+        while (inval_open == 0 && fatal == 0)
+          cycles(1);
+        release_all_walks(1, 10);
+        while ((inval_to_send.size() > 0 || inval_presenting || inval_open > 0) && fatal == 0)
+          cycles(1);
+        foreach (pages[i])
+          send_page((i + 2) % NUM_PORTS, pages[i], now + 2);
+        cycles(30);
+        walk_hold = 1'b0;
+        release_all_walks(1, 10);
+        drain();
+        walk_log_enable = 1'b0;
+        expected_walks = pages.size();
+        foreach (pages[i]) begin
+          again = 0;
+          foreach (walk_log[j])
+            if (walk_log[j].vpn == pages[i].vpn && walk_log[j].asid == pages[i].asid)
+              again++;
+          check(again == int'(matched[i]),
+                $sformatf("replay by ID, kind %0d for ID %h: page %h of ID %h walked %0d more times after the invalidation, expected %0d",
+                          kind, ids[0], pages[i].vpn, pages[i].asid, again, int'(matched[i])));
+          expected_walks += int'(matched[i]);
+        end
+        check_counters("replay by ID", counts_after);
+        expect_delta("replay by ID", counts_before, counts_after, C_WALKS, expected_walks, "walk");
+      end
+      $display("replay by ID, kind %0d: walks of the other ID held in %0d of %0d tracker entries", kind,
+               $countones(entries_other), TRACKER_ENTRIES);
+    end
   endtask
 
   // micro-cache: size, install against hits, duplicate installs
@@ -2492,6 +2562,62 @@ module pokhara_tlb_tb;
     walk_latency_max = saved_max;
     release_all_walks(1, 10);
     drain();
+  endtask
+
+  // Two ports miss on one page and ID in one cycle, or one cycle apart, so their misses reach the tracker lane of
+  // the page's bank in consecutive cycles, and a third port joins three cycles later. Each round fills the tracker
+  // from empty with the banks rotated by one, so with the lowest free entry taken first every entry is allocated once
+  // from every lane.
+  task automatic test_merge_pairs();
+    page_t page;
+    page_t pages[$];
+    counters_t counts_before;
+    counters_t counts_after;
+    int first;
+    bit [TRACKER_ENTRIES-1:0] entries_by_lane [4];
+    int pairs_seen;
+
+    foreach (entries_by_lane[k])
+      entries_by_lane[k] = '0;
+    cycles(10);
+    check_counters("merge pairs", counts_before);
+    for (int round = 0; round < 4; round++) begin
+      walk_hold = 1'b1;
+      walk_log.delete();
+      walk_log_enable = 1'b1;
+      pages.delete();
+      for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+        page = new_page((i + round) % 4, 8'(8'h41 + round));
+        pages.push_back(page);
+        first = (i + round) % NUM_PORTS;
+        void'(send_access(first, page, random_access(), now + 2));
+        void'(send_access((first + 1 + round) % NUM_PORTS, page, random_access(), now + 2 + round / 2));
+        void'(send_access((first + 6) % NUM_PORTS, page, ACCESS_READ, now + 5));
+        wait_walk(page.vpn, page.asid);
+        cycles(8);
+      end
+      foreach (pages[i])
+        check(walks_for(pages[i].vpn, pages[i].asid) == 1,
+              $sformatf("merge pairs round %0d: %0d walks for page %h ID %h in bank %0d", round,
+                        walks_for(pages[i].vpn, pages[i].asid), pages[i].vpn, pages[i].asid, pages[i].vpn[1:0]));
+      check(walk_log.size() == TRACKER_ENTRIES,
+            $sformatf("merge pairs round %0d: %0d walk requests for %0d pages", round, walk_log.size(), TRACKER_ENTRIES));
+      foreach (walk_log[i])
+        entries_by_lane[walk_log[i].vpn[1:0]][walk_log[i].id[3:0]] = 1'b1;
+      walk_log_enable = 1'b0;
+      walk_hold = 1'b0;
+      release_all_walks(1, 20);
+      drain();
+      cycles(10);
+    end
+    check_counters("merge pairs", counts_after);
+    expect_delta("merge pairs", counts_before, counts_after, C_WALKS, 4 * TRACKER_ENTRIES, "walk");
+    expect_delta("merge pairs", counts_before, counts_after, C_MERGES, 4 * 2 * TRACKER_ENTRIES, "merge");
+    expect_outcomes("merge pairs", counts_before, counts_after);
+    pairs_seen = 0;
+    foreach (entries_by_lane[k])
+      pairs_seen += $countones(entries_by_lane[k]);
+    $display("merge pairs: %0d of %0d bank and tracker entry pairs allocated", pairs_seen, 4 * TRACKER_ENTRIES);
   endtask
 
   // micro-cache IDs and victims

@@ -80,6 +80,15 @@ module tlb_walker_model (
     if (walk_answering && !walk_answer.foreign && walk_answer.id[3:0] == walk_req_id[3:0])
       check(1'b0, $sformatf("walk_req_id %h for vpn %h: entry %0d still has its response for vpn %h waiting",
                             walk_req_id, walk_req_vpn, entry, walk_answer.vpn));
+
+    // a miss on a page and ID with a walk outstanding joins that walk
+    foreach (walks[i])
+      if (!walks[i].foreign && walks[i].vpn == walk_req_vpn && walks[i].asid == walk_req_asid)
+        check(1'b0, $sformatf("walk_req_id %h for vpn %h asid %h: walk %h for that page and ID is outstanding",
+                              walk_req_id, walk_req_vpn, walk_req_asid, walks[i].id));
+    if (walk_answering && !walk_answer.foreign && walk_answer.vpn == walk_req_vpn && walk_answer.asid == walk_req_asid)
+      check(1'b0, $sformatf("walk_req_id %h for vpn %h asid %h: walk %h for that page and ID has its response waiting",
+                            walk_req_id, walk_req_vpn, walk_req_asid, walk_answer.id));
     check(page_waiting(walk_req_vpn, walk_req_asid),
           $sformatf("walk request vpn %h asid %h with no lookup of that page waiting", walk_req_vpn, walk_req_asid));
     walk_ids_checked++;
