@@ -94,13 +94,6 @@ module tlb_tracker (
   logic [31:0] miss_q_vpn [LANES];
   logic [7:0]  miss_q_asid [LANES];
 
-  // compare, a cycle ahead (P6)
-  logic [31:0]        next_vpn [LANES];
-  logic [7:0]         next_asid [LANES];
-  logic [LANES-1:0]   lane_equal [LANES];
-  logic [ENTRIES-1:0] entry_equal [LANES];
-  logic [ENTRIES-1:0] entry_equal_q [LANES];
-
   // compare (P7)
   logic [ENTRIES-1:0] lane_match [LANES];
   logic [LANES-1:0]   lane_merge;
@@ -114,7 +107,6 @@ module tlb_tracker (
   logic [LANES-1:0]   free_exists;
   logic [3:0]         free_entry [LANES];
   logic [ENTRIES-1:0] alloc_lane [LANES];
-  logic [LANES-1:0]   alloc_entry_lanes [ENTRIES];
   logic [ENTRIES-1:0] entry_alloc;
   logic [31:0]        alloc_vpn [ENTRIES];
   logic [7:0]         alloc_asid [ENTRIES];
@@ -210,39 +202,11 @@ module tlb_tracker (
     end
   end
 
-  // The page compare runs a cycle ahead, on the page that each lane's miss register holds next, so that the
-  // allocation cycle starts from registered match bits. An entry allocated in this cycle takes the page of
-  // its lane's miss register, so its bits come from the compare of the lanes instead of the entry.
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      next_vpn[k] = miss_valid[k] ? miss_vpn[32*k +: 32] : miss_q_vpn[k];
-      next_asid[k] = miss_valid[k] ? miss_asid[8*k +: 8] : miss_q_asid[k];
-      for (int j = 0; j < LANES; j++) begin
-        lane_equal[k][j] = (miss_q_vpn[j] == next_vpn[k]) & (miss_q_asid[j] == next_asid[k]);
-      end
-      for (int i = 0; i < ENTRIES; i++) begin
-        entry_equal[k][i] = (entry_vpn[i] == next_vpn[k]) & (entry_asid[i] == next_asid[k]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        if (entry_alloc[i]) begin
-          entry_equal_q[k][i] <= |(alloc_entry_lanes[i] & lane_equal[k]);
-        end else begin
-          entry_equal_q[k][i] <= entry_equal[k][i];
-        end
-      end
-    end
-  end
-
   // page compare
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        lane_match[k][i] = ~state_free[i] & entry_equal_q[k][i];
+        lane_match[k][i] = ~state_free[i] & (entry_vpn[i] == miss_q_vpn[k]) & (entry_asid[i] == miss_q_asid[k]);
       end
       lane_merge[k] = miss_q_valid[k] & |(lane_match[k] & (state_pending | state_walking));
       lane_late[k] = miss_q_valid[k] & |(lane_match[k] & state_late);
@@ -312,7 +276,6 @@ module tlb_tracker (
     for (int k = 0; k < LANES; k++) begin
       for (int i = 0; i < ENTRIES; i++) begin
         alloc_lane[k][i] = lane_alloc[k] & state_free[i] & (free_rank[i] == {1'b0, lane_order[k]});
-        alloc_entry_lanes[i][k] = alloc_lane[k][i];
         entry_alloc[i] = entry_alloc[i] | alloc_lane[k][i];
         alloc_vpn[i] = alloc_vpn[i] | (miss_q_vpn[k] & {32{alloc_lane[k][i]}});
         alloc_asid[i] = alloc_asid[i] | (miss_q_asid[k] & {8{alloc_lane[k][i]}});
@@ -649,16 +612,6 @@ module tlb_tracker (
   assign busy = ~(&state_free);
 
   // protocol checks
-  logic [ENTRIES-1:0] compare_now [LANES];
-
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        compare_now[k][i] = (entry_vpn[i] == miss_q_vpn[k]) & (entry_asid[i] == miss_q_asid[k]);
-      end
-    end
-  end
-
   lane_in_bank: assert property (@(posedge clk) disable iff (reset) (!miss_valid[0] || miss_vpn[1:0] == 2'd0) && (!miss_valid[1] || miss_vpn[33:32] == 2'd1) && (!miss_valid[2] || miss_vpn[65:64] == 2'd2) && (!miss_valid[3] || miss_vpn[97:96] == 2'd3));
   one_entry_per_page: assert property (@(posedge clk) disable iff (reset) ((lane_match[0] & (lane_match[0] - 16'd1)) == 16'd0) && ((lane_match[1] & (lane_match[1] - 16'd1)) == 16'd0) && ((lane_match[2] & (lane_match[2] - 16'd1)) == 16'd0) && ((lane_match[3] & (lane_match[3] - 16'd1)) == 16'd0));
   no_merge_after_response: assert property (@(posedge clk) disable iff (reset) (lane_merge & lane_late) == 4'd0);
@@ -666,10 +619,6 @@ module tlb_tracker (
   response_pipeline_empty: assert property (@(posedge clk) disable iff (reset) !(walk_rsp_valid && walk_rsp_ready) || !(rsp_valid_q || fin_valid));
   filling_has_response: assert property (@(posedge clk) disable iff (reset) !fin_valid || (entry_state[fin_entry] == FILLING));
   no_mark_with_response: assert property (@(posedge clk) disable iff (reset) !(replay_mark && (rsp_valid_q || fin_valid)));
-  compare_ahead_0: assert property (@(posedge clk) disable iff (reset) (lane_match[0] == (~state_free & compare_now[0])));
-  compare_ahead_1: assert property (@(posedge clk) disable iff (reset) (lane_match[1] == (~state_free & compare_now[1])));
-  compare_ahead_2: assert property (@(posedge clk) disable iff (reset) (lane_match[2] == (~state_free & compare_now[2])));
-  compare_ahead_3: assert property (@(posedge clk) disable iff (reset) (lane_match[3] == (~state_free & compare_now[3])));
   one_fill: assert property (@(posedge clk) disable iff (reset) (fill_valid & (fill_valid - 4'd1)) == 4'd0);
 
   // turn and reservation checks
