@@ -387,7 +387,9 @@ by case, by someone who did not write them, and the pipeline model was extended.
      - Assertions ``compare_ahead_0`` to ``compare_ahead_3`` compare the registered bits with the direct compare in
        every cycle of every bench run. A random test of the tracker alone (three seeds of 200,000 cycles, kept outside
        the repository) found no difference, and two faulty variants failed the assertions within 15 cycles. The placed
-       netlist of run5 shows that the free-entry ranking still leaves a path of about 1,175 ps (runs/run5.rst).
+       netlist of run5 shows that the free-entry ranking still leaves a path of about 1,175 ps, and the tracker's
+       2,000 more cells spread into the bank channels, where global route overflowed (runs/run5.rst). The change was
+       withdrawn at commit 1681feb. Open: the allocation path, whose free-entry ranking is the next change.
    * - 33
      - A mutant of the registered compare (``entry_equal_q``) moves lane 0's match bit for entry 9 into lane 2's row in
        the cycle entry 9 is allocated. A second miss of the same page and ID one cycle behind in lane 0 then takes a new
@@ -397,8 +399,10 @@ by case, by someone who did not write them, and the pipeline model was extended.
      - None in the design. The walker model checks at every walk request that no walk of that page and ID is
        outstanding (Interface, Walks).
      - ``test_merge_pairs`` in ``+test=walks``: two and three ports on one page and ID in the same and the next cycle,
-       over every bank and tracker entry pair, with the walk and merge counters. Fails on
-       ``tracker_lane_compare_row_swapped.patch`` (a second walk while the first is outstanding).
+       over every bank and tracker entry pair, with the walk and merge counters. Failed on
+       ``tracker_lane_compare_row_swapped.patch`` (a second walk while the first is outstanding), which applies to
+       the tracker of commit 65c8ce1. The registered compare was withdrawn after it (row 32); the walker model's check
+       stays in every run.
    * - 34
      - A mutant of the replay marking of tracker entry 0 marks every walk of that entry for an invalidation by ID, and
        only walks of the request's ID for an invalidation of everything. The bench invalidated only with walks of the

@@ -700,7 +700,10 @@ size check of the sign-off configuration allows 1.5 times the locked 94,000 cell
      - run4
    * - placed, before the tree
      - 96,164
-     - run5 (tracker compare a cycle ahead)
+     - run5 (tracker compare a cycle ahead, since withdrawn)
+   * - placed, before the tree
+     - 94,148
+     - commit 1681feb's tracker (run5.rst)
    * - after the tree and its repair
      - 104,741
      - run5

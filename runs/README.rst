@@ -151,3 +151,12 @@ run's own reports. A dash means that the stage does not give the figure.
      - 1,518 (a separate global route with five extra iterations)
      - -
      - 15,955 (after the tree)
+   * - placement without the compare ahead (run5.rst)
+     - aa4ed74, one line changed
+     - placement and a global route of five iterations
+     - -1.5 ps (ideal clocks)
+     - -1.7 ps
+     - -
+     - 18
+     - -
+     - -

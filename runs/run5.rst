@@ -114,10 +114,39 @@ ps). The latest of them is fed through ``wire40157``, a repeater of the builder'
 run4 every port group was within 30.0 ps after the tree. Whether the moved buffers or the tracker's new placement made
 the north group late was not established.
 
+The compare back in the allocation cycle
+---------------------------------------
+
+Commit aa4ed74 with only the compare taken back into the allocation cycle (the turn and record rules kept, the
+registered compare left without loads, so that synthesis removes it) was taken through placement on 8 threads, and
+given the same five-iteration global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run5, compare ahead
+     - compare in the allocation cycle
+   * - die (um2)
+     - 49,866
+     - 49,560
+   * - cells placed, taps aside
+     - 96,164
+     - 94,148
+   * - setup WNS with ideal clocks, SS (ps)
+     - -0.23 (port issue registers)
+     - -1.49 (``u_tracker/gen_entry[10].state_q[3]``)
+   * - global-route overflow after placement
+     - 1,038
+     - 18
+
+Placement repair brings both to about zero slack with ideal clocks, so the compare ahead bought little at this
+stage, since the ranking of free entries stays in the allocation path, and it cost the routing. The compare is
+back in the allocation cycle at commit 1681feb (review table row 32).
+
 What follows
 ------------
 
-- The tracker's placement: keep its cells in the north band (a region for ``u_tracker``), or take the comparators back
-  behind a register in the tracker, and judge it by a global route of the placed database.
-- The free-entry ranking as a parallel prefix count, or chosen a cycle ahead.
+- The free-entry ranking out of the allocation cycle (a parallel prefix count, or free entries chosen a cycle ahead),
+  judged by a global route of the placed database as well as by its timing.
 - The north port registers' branch, and the route stage reading the clocks before global route.

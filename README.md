@@ -24,11 +24,11 @@ The block is **not signed off**, and release 1.0 has not been made. The last who
 changes below. Its misses stand in signoff/pending with their figures, its worst paths in runs/run4_paths.txt and its
 figures in runs/signoff.csv.
 
-Since run4 the tracker's page compare runs a cycle ahead of the allocation, and two faults of its turns were found and
-fixed (review table rows 30 to 32). run5 (commit cf180f6) took the compare through the clock tree, but the placed
-tracker spread into the bank channels and global route overflowed, so run5 was stopped there and reached no
-sign-off (runs/run5.rst). The RTL at the head of main adds the record rule of row 31 and has passed every bench run,
-but has not been through the flow.
+Since run4 two faults of the tracker's turns were found and fixed (review table rows 30 and 31). run5 (commit cf180f6)
+also moved the tracker's page compare a cycle ahead of the allocation. Its placed tracker spread into the bank channels
+and global route overflowed, so run5 was stopped there and reached no sign-off. The compare is back in the allocation
+cycle at commit 1681feb, and that RTL placed with 18 overflows in a five-iteration global route (runs/run5.rst). The RTL
+at the head of main has passed every bench run and has been taken through placement, not through routing.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ the RTL before the tracker changes.
 | target | specification | measured | run |
 |---|---|---|---|
 | fabric clock at SS with OCV and 38 ps uncertainty | 1.25 ns, setup met | -70.3 ps, 616 endpoints (tracker allocation) | run4, sign-off |
-| | | +5.6 ps after the tree on placement estimates; the free-entry ranking leaves a 1,175.7 ps tracker path with ideal clocks | run5, clock tree |
+| | | -1.5 ps with ideal clocks after placement, at a tracker entry's state register | HEAD RTL, placement (run5.rst) |
 | hold at every corner | met | -12.8 ps at FF (346 endpoints), -5.3 ps at TT | run4, sign-off |
 | signal slew | at most 320 ps | 316 pins over at SS (worst 513 ps), 8 at TT, 6 at FF; one pin over its capacitance limit | run4, sign-off |
 | port registers against the mean clock arrival | within 30 ps (plan), 62.5 ps (sign-off) | 87.3 ps at SS, 264 of 2,260 over (bus columns late) | run4, sign-off |
@@ -54,10 +54,10 @@ the RTL before the tracker changes.
 | micro lookups a cycle | 8 | 8.000 | bench `+test=workload`, HEAD |
 | shared lookups a cycle | 4 | 4.000 (3.355 on random pages) | bench `+test=workload`, HEAD |
 | SLVT share | at most 25% of cells | 13.95% (run5 after the tree: 14.9%) | run4, `make slvt-share` |
-| outline and utilization | about 1.4:1 at 52% | core 258.77 x 185.22 um (1.397:1), 51.8% at the floorplan | run5, floorplan |
-| die area (locked goal) | at most 49,900 um2 | 49,866 um2 (263.088 x 189.540 um) | run5, floorplan |
+| outline and utilization | about 1.4:1 at 52% | core 257.90 x 184.68 um (1.396:1), 51.8% at the floorplan | HEAD RTL, floorplan (run5.rst) |
+| die area (locked goal) | at most 49,900 um2 | 49,560 um2 (262.224 x 189.000 um) | HEAD RTL, floorplan (run5.rst) |
 | signal layers | M1 to M7 for signals, M8 and M9 for power | 0 signal nets above M7 | run4, `make check-floorplan` |
-| planned size | about 47,000 placed instances | 96,164 cells placed before the tree, 104,741 after it (run5); 107,271 after routing (run4); taps and fill aside | run4, run5 |
+| planned size | about 47,000 placed instances | 94,148 cells placed before the tree (HEAD RTL), 107,271 after routing (run4); taps and fill aside | run4, run5.rst |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | CI trial on cdfdb30 |
 | mutants | sign-off's bars (26 of 30, 14 of 20 in control logic) | 29 of 30, 17 of 20 in control logic; two survivors are rows 22 and 29 of the review table, two are open (see below) | CI trial on cdfdb30 |
 
@@ -78,19 +78,15 @@ no withdrawn memory in the synthesized and the final netlist), each seen to fail
 
 Open (details in signoff/pending, runs/run5.rst and doc/design_review.rst):
 
-- routing of the current RTL: the tracker spreads into the bank channels, and after placement repair global route
-  overflows around bank 1's channel (1,038 overflows on run5's placement, 1,518 after the tree). A region for the
-  tracker was tried (type INCLUSIVE); global placement did not keep to it.
-- setup at SS: the allocation path now runs through the ranking of free entries (1,175.7 ps with ideal clocks in run5),
-  and the broadcast's 16-way selection of an entry's page is the worst path after the tree.
+- setup at SS: the tracker's allocation path (compare, no-match tree and the ranking of free entries) is still in one
+  cycle. Moving the compare a cycle ahead cost the routing and bought little (run5), so the ranking of free entries is
+  the next change, judged at global route.
+- the current RTL has not been routed; its placement gave 18 overflows in a five-iteration global route.
 - slew, hold at FF and TT, and the port registers as run4 left them; in run5 the bus columns came within 17.6 ps of
   the mean after the tree, but the walker and invalidation registers were 65.4 ps late.
 - the ECO stage is in the chain to fill but has not yet run: no routed database was made this time.
 - release 1.0: not made, since no run of the current design reached sign-off.
 - the record rule of review row 31 is not in the pipeline model, which has no micro-caches.
-- two mutants of the current tracker survive the bench: one writes a lane's registered compare into another lane's row
-  (a miss in that bank then takes a second entry for a page whose walk is outstanding), and one inverts the case of
-  the replay marking for an invalidation by ID. Both leave the bars met (29 of 30, 17 of 20); better tests are next.
 
 ## Layout of the repository
 
