@@ -58,8 +58,8 @@ the RTL before the tracker changes.
 | die area (locked goal) | at most 49,900 um2 | 49,560 um2 (262.224 x 189.000 um) | HEAD RTL, floorplan (run5.rst) |
 | signal layers | M1 to M7 for signals, M8 and M9 for power | 0 signal nets above M7 | run4, `make check-floorplan` |
 | planned size | about 47,000 placed instances | 94,148 cells placed before the tree (HEAD RTL), 107,271 after routing (run4); taps and fill aside | run4, run5.rst |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | CI trial on cdfdb30 |
-| mutants | sign-off's bars (26 of 30, 14 of 20 in control logic) | 29 of 30, 17 of 20 in control logic; two survivors are rows 22 and 29 of the review table, two are open (see below) | CI trial on cdfdb30 |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | CI trial on 1681feb |
+| mutants | sign-off's bars (26 of 30, 14 of 20 in control logic) | 30 of 30, 18 of 20 in control logic; both survivors change nothing at the pins (review table rows 22 and 29) | CI trial on 1681feb |
 
 The synthesized netlist is about twice the planned size even with the smallest micro-cache (four entries), with
 the function neither cut nor padded (doc/plan.rst, First synthesis). The sign-off command's size check allows 1.5
@@ -119,9 +119,10 @@ global placement on 8 threads (which fails on an unconstrained endpoint, a const
 illegal macro or an unconnected supply), placed without timing-driven weights to save about 600 s; the floorplan and
 memory checks with their failing demonstrations; `signoff run --early` on the placed database; the scan flush, the
 four-state reset check and the SLVT share, each with a bad-input run. One synthesis serves every step that reads it.
-Each step's time, with its start and end, goes to build/ci/times.txt. In a clean clone of cdfdb30 on this 15-core
-machine the whole CI took 915 s, with 13 steps passed; the critical path is synthesis (303 s), floorplan, grid and
-scan (267 s), global placement and the early sign-off run (148 s), and the function step (583 s) runs beside it.
+Each step's time, with its start and end, goes to build/ci/times.txt. In clean clones on this 15-core machine the
+whole CI took 915 s (commit cdfdb30) and 1,094 s (commit 1681feb), with 13 steps passed. The critical path is
+synthesis (303 to 347 s), floorplan, grid and scan (267 s), global placement (to 767 to 876 s from the start) and the
+early sign-off run (148 to 218 s); the function step (580 s) and the scan flushes run beside it.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the views, runs the sign-off command and the
 project's own checks, and writes the time of each stage to build/signoff/times.txt (about five hours on 8 threads).
