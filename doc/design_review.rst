@@ -380,12 +380,12 @@ by case, by someone who did not write them, and the pipeline model was extended.
        free-entry choice and the data multiplexers into the new entry's page registers: 1,181 ps of logic at the slow
        corner in run4.
      - medium
-     - The compare runs a cycle ahead, on the page that each lane's miss register holds next, and is registered. An
-       entry allocated in that cycle takes its match bits from a compare of the lanes' pages. The tracker behaves
-       exactly as before in every cycle. The reading found no fault for back-to-back misses to one page in one lane or
+     - Tried and withdrawn: the compare ran a cycle ahead, on the page that each lane's miss register holds next, and
+       was registered. An entry allocated in that cycle took its match bits from a compare of the lanes' pages, and the
+       tracker behaved exactly as before in every cycle. The reading found no fault for back-to-back misses to one page in one lane or
        in others, an entry freed from HOLD and allocated again, miss registers that hold for several cycles, or reset.
-     - Assertions ``compare_ahead_0`` to ``compare_ahead_3`` compare the registered bits with the direct compare in
-       every cycle of every bench run. A random test of the tracker alone (three seeds of 200,000 cycles, kept outside
+     - Assertions ``compare_ahead_0`` to ``compare_ahead_3`` compared the registered bits with the direct compare in
+       every cycle of every bench run on commits 27ab01e to 65c8ce1. A random test of the tracker alone (three seeds of 200,000 cycles, kept outside
        the repository) found no difference, and two faulty variants failed the assertions within 15 cycles. The placed
        netlist of run5 shows that the free-entry ranking still leaves a path of about 1,175 ps, and the tracker's
        2,000 more cells spread into the bank channels, where global route overflowed (runs/run5.rst). The change was
