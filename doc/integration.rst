@@ -14,7 +14,7 @@ Pins
 
 The floorplan script places the pins by query into a region of their edge, and the pin placer orders them inside it.
 The positions below were read from the placed database of the flow run after run4, which has run4's outline (x from
-the west edge, y from the south edge of the die). The LEF view of the release run is the reference for every pin.
+the west edge, y from the south edge of the die). The LEF view that ``make views`` writes is the reference for every pin.
 
 .. list-table::
    :header-rows: 1
