@@ -160,3 +160,12 @@ run's own reports. A dash means that the stage does not give the figure.
      - 18
      - -
      - -
+   * - run6, turn and record rules, compare in the allocation cycle (run6.rst)
+     - 419c1b7
+     - placement (the run went on past this record)
+     - -0.38 ps (ideal clocks)
+     - -0.68 ps
+     - -
+     - 17 (a separate global route with five extra iterations)
+     - -
+     - -

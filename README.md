@@ -39,7 +39,7 @@ the RTL before the tracker changes.
 | target | specification | measured | run |
 |---|---|---|---|
 | fabric clock at SS with OCV and 38 ps uncertainty | 1.25 ns, setup met | -70.3 ps, 616 endpoints (tracker allocation) | run4, sign-off |
-| | | -1.5 ps with ideal clocks after placement, at a tracker entry's state register | HEAD RTL, placement (run5.rst) |
+| | | -0.38 ps with ideal clocks after placement, at the tracker allocation (`gen_entry[8].vpn_q`) | run6, placement |
 | hold at every corner | met | -12.8 ps at FF (346 endpoints), -5.3 ps at TT | run4, sign-off |
 | signal slew | at most 320 ps | 316 pins over at SS (worst 513 ps), 8 at TT, 6 at FF; one pin over its capacitance limit | run4, sign-off |
 | port registers against the mean clock arrival | within 30 ps (plan), 62.5 ps (sign-off) | 87.3 ps at SS, 264 of 2,260 over (bus columns late) | run4, sign-off |
@@ -54,10 +54,10 @@ the RTL before the tracker changes.
 | micro lookups a cycle | 8 | 8.000 | bench `+test=workload`, HEAD |
 | shared lookups a cycle | 4 | 4.000 (3.355 on random pages) | bench `+test=workload`, HEAD |
 | SLVT share | at most 25% of cells | 13.95% (run5 after the tree: 14.9%) | run4, `make slvt-share` |
-| outline and utilization | about 1.4:1 at 52% | core 257.90 x 184.68 um (1.396:1), 51.8% at the floorplan | HEAD RTL, floorplan (run5.rst) |
-| die area (locked goal) | at most 49,900 um2 | 49,560 um2 (262.224 x 189.000 um) | HEAD RTL, floorplan (run5.rst) |
+| outline and utilization | about 1.4:1 at 52% | core 257.90 x 184.14 um (1.401:1), 51.9% at the floorplan | run6, floorplan |
+| die area (locked goal) | at most 49,900 um2 | 49,419 um2 (262.224 x 188.460 um) | run6, floorplan |
 | signal layers | M1 to M7 for signals, M8 and M9 for power | 0 signal nets above M7 | run4, `make check-floorplan` |
-| planned size | about 47,000 placed instances | 94,148 cells placed before the tree (HEAD RTL), 107,271 after routing (run4); taps and fill aside | run4, run5.rst |
+| planned size | about 47,000 placed instances | 93,769 cells placed before the tree (run6), 107,271 after routing (run4); taps and fill aside | run4, run6 |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | CI trial on 1681feb |
 | mutants | sign-off's bars (26 of 30, 14 of 20 in control logic) | 30 of 30, 18 of 20 in control logic; both survivors change nothing at the pins (review table rows 22 and 29) | CI trial on 1681feb |
 
@@ -81,7 +81,8 @@ Open (details in signoff/pending, runs/run5.rst and doc/design_review.rst):
 - setup at SS: the tracker's allocation path (compare, no-match tree and the ranking of free entries) is still in one
   cycle. Moving the compare a cycle ahead cost the routing and bought little (run5), so the ranking of free entries is
   the next change, judged at global route.
-- the current RTL has not been routed; its placement gave 18 overflows in a five-iteration global route.
+- the current RTL has not been routed; run6 placed it (17 overflows in a five-iteration global route) and goes on
+  from its saved stages (runs/run6.rst).
 - slew, hold at FF and TT, and the port registers as run4 left them; in run5 the bus columns came within 17.6 ps of
   the mean after the tree, but the walker and invalidation registers were 65.4 ps late.
 - the ECO stage is in the chain to fill but has not yet run: no routed database was made this time.
