@@ -22,9 +22,9 @@ if {$step eq "repair"} {
   set spef [file join $build_dir 9_eco_before.spef]
   write_spef $spef
 
-  # a fresh global route, so that the router's incremental mode starts from routes that match the pins; the
-  # detailed wires stay
-  global_route -allow_congestion
+  # The router's incremental mode starts from the guides that the detailed route followed, which the database
+  # keeps, and collects every net that the repair changes. A fresh global route of the routed block is not made:
+  # its routes of tracker nets reached only some of their pins (run6, RSZ-0074).
   global_route -start_incremental
 
   # repaired nets get placement estimates, every other net keeps its extracted parasitics
@@ -40,55 +40,51 @@ if {$step eq "repair"} {
     dict set routed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
+  # repair_timing switches the parasitics source to detailed routing whenever the block is routed, and under that
+  # source the resizer builds a net's tree from its global route; the routes loaded from guides miss pins of
+  # tracker nets (run6: RSZ-0074, "found route to 1 pins, expected 9" on u_tracker/net28128). Here the changed
+  # nets stay on placement estimates (Steiner trees), while every other net keeps its extracted parasitics.
+  proc eco_repair_timing {args} {
+    rename ::design_is_routed ::eco_design_is_routed
+    proc ::design_is_routed {args} {return 0}
+    set failed [catch {repair_timing {*}$args} message options]
+    rename ::design_is_routed {}
+    rename ::eco_design_is_routed ::design_is_routed
+    return -options $options $message
+  }
+
   # Setup first by threshold-voltage swaps alone: an SLVT cell has the LVT cell's footprint and pins, so these
   # cells keep their places and wires. Whatever is left, with slew and hold, is repaired by any move.
-  repair_timing -setup -sequence vt_swap -setup_margin 10 -repair_tns 100 -skip_last_gasp -verbose
+  eco_repair_timing -setup -sequence vt_swap -setup_margin 10 -repair_tns 100 -skip_last_gasp -verbose
   report_timing_summary "routed, after threshold-voltage swaps" $timing a
-  # The router's incremental mode takes up the global routes of the swapped cells' nets, and repair_design then
-  # stopped on one of them (run6: RSZ-0074, found route to 1 pins, expected 9); they are routed again first.
-  global_route -end_incremental
-  global_route -start_incremental
-
-  # The resizer builds a repaired net's tree from its global route; where that route reaches only some of the
-  # net's pins it stops (run6: RSZ-0074 on u_tracker/net28128, "found route to 1 pins, expected 9", also after the
-  # swapped nets were routed again). Such a net is left untouched, listed, and the repair runs again.
-  set skipped_nets {}
-  proc repair_skipping {command} {
-    upvar skipped_nets skipped_nets
-    for {set attempt 1} {$attempt <= 20} {incr attempt} {
-      # the error's own text names the net only in the log, so the log is kept while the command runs
-      utl::teeStringBegin
-      set failed [catch {uplevel 1 $command} message]
-      set text [utl::teeStringEnd]
-      if {!$failed} {
-        return
-      }
-      if {![regexp {RSZ-0074\] [^\n]*net '([^']+)'} $text -> name]} {
-        error $message
-      }
-      puts "eco: $name left untouched after $message"
-      set_dont_touch [get_nets $name]
-      lappend skipped_nets $name
-    }
-    error "eco: more than 20 nets without a whole global route"
-  }
-  repair_skipping {repair_design -slew_margin 10 -cap_margin 10}
-  repair_skipping {repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 100 -verbose}
-  puts "eco: [llength $skipped_nets] nets left untouched for want of a whole global route: $skipped_nets"
+  repair_design -slew_margin 10 -cap_margin 10
+  eco_repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 100 -verbose
 
   # only new and resized cells move in legalization; a cell swapped to the other threshold voltage stays
   proc footprint {master} {
     return [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
   }
+  # Added and resized cells are kept one site clear of their neighbours: in run4's ECO route a pin of an untouched
+  # cell beside the new cells had no access point left (DRT-1231), and a free site between them leaves the
+  # neighbour's pin shapes as they were when its wires were drawn.
   set locked {}
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $routed $name]} continue
-    lassign [dict get $routed $name] location master
-    if {$location eq [$inst getLocation] && [footprint $master] eq [footprint [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $routed $name]} {
+      lassign [dict get $routed $name] location master
+      if {$location eq [$inst getLocation] && [footprint $master] eq [footprint [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        continue
+      }
     }
+    lappend changed $inst
+  }
+  puts "eco: [llength $changed] added or resized cells padded by one site on each side for legalization"
+  if {[llength $changed]} {
+    set_placement_padding -instances $changed -left 1 -right 1
   }
   detailed_placement
   foreach inst $locked {
@@ -122,7 +118,10 @@ if {$step eq "repair"} {
     }
   }
   puts "eco: $swapped cells swapped to the other threshold voltage in place; $touched cells added, resized or moved; wires of $rerouted nets taken up"
-  global_route -end_incremental -congestion_report_file [file join $report_dir 9_eco_congestion.rpt]
+  # The usage that the loaded guides stand for is wider than the wires drawn, so the router reports overflow
+  # where the detailed route has none (run6: GRT-0116 in this call); the changed nets are routed all the same,
+  # and the detailed router, which sees the real wires, settles them.
+  global_route -end_incremental -allow_congestion -congestion_report_file [file join $report_dir 9_eco_congestion.rpt]
   global_connect
   write_db [file join $build_dir 9_eco_placed.odb]
   exit
