@@ -83,8 +83,8 @@ if {$step eq "repair"} {
     lappend changed $inst
   }
   puts "eco: [llength $changed] added or resized cells padded by one site on each side for legalization"
-  if {[llength $changed]} {
-    set_placement_padding -instances $changed -left 1 -right 1
+  foreach inst $changed {
+    dpl::set_padding_inst $inst 1 1
   }
   detailed_placement
   foreach inst $locked {
