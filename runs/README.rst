@@ -214,3 +214,31 @@ run's own reports. A dash means that the stage does not give the figure.
      - -
      - -
      - -
+   * - late clock branches moved at global route, gates balanced (clock_branches.rst)
+     - 78891de with a scratch copy of runs/clock_branches_gr.tcl and a placement estimate before the balance
+     - global route, before repair
+     - -77.04 ps
+     - -7,763.4 ps
+     - -38.91 ps
+     - -
+     - -
+     - 15,634
+   * - release clone: ECO stage, second version (run6.rst)
+     - d20f946 to dc590d3 (design of 419c1b7)
+     - ECO repair through (+10.06 ps on estimates); routing the changed nets alone, and every signal net with the
+       clock kept, both stopped on checkConnectivity; every net routed again from dc590d3
+     - -32.96 ps (extracted, after swaps only)
+     - -570.3 ps
+     - -14.80 ps (before the hold repair)
+     - overflow allowed (GRT-0115) in the incremental route of the loaded guides
+     - -
+     - -
+   * - run7: global route (run7.rst)
+     - 5017fbe (design of 419c1b7)
+     - global route, after two repair rounds; detailed route running
+     - +5.42 ps (global-route parasitics)
+     - 0
+     - +9.77 ps
+     - 0
+     - -
+     - 16,026
