@@ -24,20 +24,26 @@ The block is **not signed off**, and release 1.0 has not been made. The last who
 changes of review rows 30 and 31. Its misses stand in signoff/pending with their figures, its worst paths in
 runs/run4_paths.txt and its figures in runs/signoff.csv.
 
-The current design has been routed once: run6 (the design of commit 419c1b7, with the flow of e10be87) reached a
+The current design has been routed: run6 (the design of commit 419c1b7, with the flow of e10be87) reached a
 detailed route with no router violations, and on extracted parasitics it misses setup by 85.41 ps at SS and hold
 by 14.80 ps at FF, with the walker and invalidation port registers 67.7 ps off the clock's mean at SS against the
-sign-off's 62.5 ps (runs/run6.rst). Its ECO stage, the first to run in the chain, took setup to -41.40 ps by
-threshold-voltage swaps alone and then stopped in repair: the fresh global route of the routed block leaves tracker
-nets incompletely routed (RSZ-0074), so final, views and sign-off did not run. A `make signoff` from a clean clone of
-edf8640, started for the release, was stopped in detailed route, since it could not end within the session; its
-stages up to global route had given the same figures as run6's.
+sign-off's 62.5 ps (runs/run6.rst).
+
+The ECO stage's repair now runs through on that routed block (runs/run6.rst, second version): threshold-voltage
+swaps, then slew, setup and hold repair with the changed nets on placement estimates over the extracted parasitics
+of the rest (setup +10.06 ps on those estimates, 259 hold buffers, 455 cells changed). The installed detailed router
+cannot route only the changed nets of a reloaded routed database (it routed every net again over the wires left in
+place and stopped on a broken clock net), nor every signal net with the clock's wires kept, so the stage takes up
+every wire and routes the block again. That reroute is running in the release clone.
+
+The release run is a `make signoff` in a clean clone of the release branch (release-1.0, the design of 419c1b7 with
+the ECO commits); its detailed route equals run6's byte for byte. It reached the ECO stage in this session and resumes from its saved stages.
 
 The late port registers and the worst setup path share one cause, a late clock branch over the north band
-(runs/clock_branches.rst). Feeding late branches one level higher up the tree in the clock-tree stage, chosen on
-placement estimates, made hold at global route fall to -69.91 ps at FF (run6: -21.53 ps), so it was not taken into
-the flow. Chosen on global-route parasitics instead, the same moves brought every port group 9 to 15 ps nearer
-the mean (north 53.4 to 38.5 ps at SS) with setup unchanged; that version is not yet in the route stage.
+(runs/clock_branches.rst). The route stage now feeds late branches one level higher up the tree on global-route
+parasitics and balances the clock gates after it (flow/clock_branches.tcl). run7, the first run with it, met setup
+(+5.42 ps) and hold at global route with every port register within 36.1 ps of the mean at SS (run6 at the same
+point: 45.2 ps) (runs/run7.rst). Its detailed route is running.
 
 ## Targets and results
 
@@ -51,6 +57,8 @@ the RTL before the tracker changes.
 | | | -0.38 ps with ideal clocks after placement, at the tracker allocation (`gen_entry[8].vpn_q`) | run6, placement |
 | | | +0.08 ps at global route; -85.41 ps (TNS -10,067.7 ps) extracted after detailed route, before the ECO | run6, route stage |
 | | | -41.40 ps (TNS -1,015.0 ps) extracted, after the ECO's threshold-voltage swaps; the ECO then stopped | run6, ECO stage |
+| | | -32.96 ps after the swaps with the swapped nets on placement estimates, +10.06 ps after the repair on those estimates; extracted after the whole reroute: not yet measured | release clone, ECO stage |
+| | | +5.42 ps at global route after repair, with the late branches moved and the gates balanced | run7, route stage |
 | hold at every corner | met | -12.8 ps at FF (346 endpoints), -5.3 ps at TT | run4, sign-off |
 | | | -14.80 ps at FF extracted after detailed route (flow SDC, before the ECO) | run6, route stage |
 | signal slew | at most 320 ps | 316 pins over at SS (worst 513 ps), 8 at TT, 6 at FF; one pin over its capacitance limit | run4, sign-off |
@@ -59,6 +67,7 @@ the RTL before the tracker changes.
 | | | 67.7 ps at SS, 57.7 ps at FF extracted after detailed route (north registers late) | run6, route stage |
 | | | late branches moved in the tree stage: 42.0 ps after the tree, but hold at global route -69.91 ps at FF; not kept | clock_branches.rst |
 | | | late branches moved at global route: 38.5 ps at SS at global route (run6's tree there: 53.4 ps), before repair | clock_branches.rst |
+| | | the same moves and the gates balanced in the route stage: 36.1 ps at SS, 31.8 ps at FF at global route after repair (run6: 45.2 and 40.2 ps) | run7, route stage |
 | clock-pin slew at TT | at most 60 ps | passed | run4, sign-off |
 | static IR drop at TT, bumps 50 um apart | at most 3% per rail | sign-off ir passed; the flow's own analysis at SS read 1.9% on VDD and 2.1% on VSS | run4, sign-off |
 | power at TT with the workload's activity | - | 70.5 mW (42.5 mW of it the macros at 3 mW) | run4, sign-off |
@@ -91,24 +100,23 @@ and the hand-off views with a read-back of every view (`make views-readback`, fa
 flush through all 16 chains, four-state reset check, SLVT share, floorplan and scan targets, the static drop set-up,
 no withdrawn memory in the synthesized and the final netlist), each seen to fail on a bad input.
 
-Open (details in signoff/pending, runs/run5.rst and doc/design_review.rst):
+Open (details in signoff/pending, runs/run6.rst, runs/run7.rst and doc/design_review.rst):
 
 - setup at SS: run6 misses by 85.41 ps after extraction, on a path launched 141.5 ps after its capture by the late
   north clock branch (runs/run6_paths.txt). The tracker's allocation path (compare, no-match tree and the ranking of
   free entries) is still in one cycle; moving the compare a cycle ahead cost the routing and bought little (run5).
-- the current RTL has been routed once (run6) and not signed off.
-- port registers: 67.7 ps off the mean at SS after run6's detailed route (runs/run6.rst). Late branches moved on
-  global-route parasitics brought the north group to 38.5 ps at global route; putting that into the route stage,
-  with the clock gates balanced after it (the trial stopped there on EST-0104), and routing it, is the next step.
+- the current RTL has been routed (run6, run7) and not signed off; signoff/pending still holds run4's figures, the
+  last sign-off's.
+- port registers: 67.7 ps off the mean at SS after run6's detailed route. The route stage's late-branch moves and
+  gate balance brought run7 to 36.1 ps at global route; its detailed route decides whether the sign-off's 62.5 ps holds after extraction.
 - hold at FF (-14.80 ps after run6's route) and TT, slew and capacitance: judged only by sign-off, which has not run
   on the current design; run4's figures stand in signoff/pending.
-- the ECO stage: its threshold-voltage swaps work on the routed block (-85.41 to -41.40 ps, no new wires); its
-  repair with new cells stops on tracker nets whose fresh global route reaches only some pins (RSZ-0074, twenty
-  nets in run6). Next: a global route that leaves no net open before the repair, or repair outside the router's
-  incremental mode with the new nets on placement estimates (run3's trial of that stopped on GRT-0703,
-  runs/eco_second.rst).
+- the ECO stage: its repair runs on extracted parasitics with the changed nets on placement estimates; the routing
+  of only the changed nets, which the stage was built for, does not work with the installed detailed router on a
+  reloaded database, so every net, the clock's too, is routed again, and the clock's arrivals change with it.
 - release 1.0: not made. A full `make signoff` takes more than one session here (run6: clock tree 48 min, global
-  route 83 min, detailed route 135 min), so the release run needs a session of its own.
+  route 83 to 95 min, detailed route 103 to 135 min, ECO repair 28 min and a whole reroute), so the release clone
+  resumes from its saved stages.
 - the record rule of review row 31 is not in the pipeline model, which has no micro-caches.
 
 ## Layout of the repository
@@ -144,11 +152,12 @@ memory checks with their failing demonstrations; `signoff run --early` on the pl
 four-state reset check and the SLVT share, each with a bad-input run. One synthesis serves every step that reads it.
 Each step's time, with its start and end, goes to build/ci/times.txt. In clean clones on this 15-core machine the
 whole CI took 915 s (commit cdfdb30), 1,094 s (commit 1681feb) and 864 s (commit d30241c), with 13 steps
-passed. The critical path is
+passed; a clean clone of ddb038c took 1,252 s (13 passed) on six cores while two flow runs held the other nine. The critical path is
 synthesis (303 to 347 s), floorplan, grid and scan (267 s), global placement (to 767 to 876 s from the start) and the
 early sign-off run (148 to 218 s); the function step (580 s) and the scan flushes run beside it.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the views, runs the sign-off command and the
-project's own checks, and writes the time of each stage to build/signoff/times.txt (about five hours on 8 threads).
+project's own checks, and writes the time of each stage to build/signoff/times.txt (about eight to nine hours on 8
+threads, summed from run6's and the release clone's stage times, with the ECO stage's whole reroute).
 Other targets: `make bench`, `make model`, `make place`, `make views`, `make views-readback`, `make handoff-record`,
 `make pictures`, `make unit-picture`, `make function`.
