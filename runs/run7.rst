@@ -69,3 +69,45 @@ Port registers against the mean of every clk register after repair (7_clock.rpt)
 The north and bus groups come 13 to 16 ps nearer the mean than in run6 at the same point, and the south engine group
 5 ps; the engine group is now the worst. Extraction after detailed route added 22.5 ps to run6's worst group (45.2 to
 67.7 ps at SS), so this is where the detailed route decides whether the sign-off's 62.5 ps is met.
+
+Detailed route
+--------------
+
+The route stage took 7,688 s on 8 threads pinned to seven cores: pin access 12 min 35 s, then the router's
+violations fell over nine iterations: 48,460, 10,586, 9,042, 484, 60, 5, 2, 2 and 0. Extracted
+(8_route_timing.rpt, 8_clock.rpt; the worst paths and the slew list in runs/run7_paths.txt), against run6's route
+stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow SDC, extracted)
+     - run6
+     - run7
+   * - setup WNS, TNS at SS
+     - -85.41 ps, -10,067.7 ps
+     - -55.26 ps, -1,686.8 ps
+   * - hold WNS, TNS at FF
+     - -14.80 ps, -84.4 ps
+     - -17.22 ps, -2,948.4 ps
+   * - clk registers at SS
+     - 398.1 to 507.7 ps, mean 440.0 ps
+     - 398.1 to 504.7 ps, mean 443.8 ps
+   * - port registers off the mean at SS: engine, north, bus west, bus east
+     - 41.7, 67.7, 40.2, 46.3 ps
+     - 43.2, 24.8, 45.8, 45.1 ps
+   * - worst port register, SS / FF (sign-off allows 62.5 ps)
+     - 67.7 / 57.7 ps
+     - 45.8 / 32.5 ps
+   * - standard cells
+     - 107,622, SLVT 13.5%
+     - 107,648, SLVT 13.4%
+
+The north group, 67.7 ps off the mean in run6, is 24.8 ps off in run7, and every port register is within 45.8 ps at
+SS on the flow's parasitics; the sign-off command has not judged it yet. Setup TNS fell to a sixth of run6's. The
+worst setup path is the tracker's allocation path again (``u_tracker/miss_q_vpn[1][29]`` to
+``u_tracker/pick_progress_q``, 1,170 ps of logic and wire), launched at 491.3 ps and captured at 397.4 ps. The worst
+hold path at FF now runs from ``u_tracker/walk_req_valid`` into ``u_tracker/gen_entry[2].state_q[2]`` behind its
+entry gate, whose branch reaches it 93 ps after the launch: a gated branch that comes late after extraction, which
+the gate balance at global route (it only delays gates that are early) does not address. Eight tracker pins are over
+the 320 ps slew limit, the worst at 337.3 ps. The ECO stage has not run on run7.
