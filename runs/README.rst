@@ -235,10 +235,19 @@ run's own reports. A dash means that the stage does not give the figure.
      - -
    * - run7: global route (run7.rst)
      - 5017fbe (design of 419c1b7)
-     - global route, after two repair rounds; detailed route running
+     - global route, after two repair rounds
      - +5.42 ps (global-route parasitics)
      - 0
      - +9.77 ps
      - 0
      - -
+     - 16,026
+   * - run7: detailed route (run7.rst)
+     - 5017fbe (design of 419c1b7)
+     - detailed route, extracted, before the ECO
+     - -55.26 ps
+     - -1,686.8 ps
+     - -17.22 ps
+     - 0
+     - 0 (router)
      - 16,026

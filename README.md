@@ -43,7 +43,10 @@ The late port registers and the worst setup path share one cause, a late clock b
 (runs/clock_branches.rst). The route stage now feeds late branches one level higher up the tree on global-route
 parasitics and balances the clock gates after it (flow/clock_branches.tcl). run7, the first run with it, met setup
 (+5.42 ps) and hold at global route with every port register within 36.1 ps of the mean at SS (run6 at the same
-point: 45.2 ps) (runs/run7.rst). Its detailed route is running.
+point: 45.2 ps) (runs/run7.rst). After its detailed route, on extracted parasitics,
+setup is -55.26 ps at SS (TNS -1,686.8 ps; run6: -85.41 ps, -10,067.7 ps), hold -17.22 ps at FF behind a late
+tracker entry gate, and every port register lies within 45.8 ps of the mean at SS and 32.5 ps at FF, inside the
+sign-off's 62.5 ps; the sign-off command has not yet judged it, and its ECO stage has not run.
 
 ## Targets and results
 
@@ -59,8 +62,10 @@ the RTL before the tracker changes.
 | | | -41.40 ps (TNS -1,015.0 ps) extracted, after the ECO's threshold-voltage swaps; the ECO then stopped | run6, ECO stage |
 | | | -32.96 ps after the swaps with the swapped nets on placement estimates, +10.06 ps after the repair on those estimates; extracted after the whole reroute: not yet measured | release clone, ECO stage |
 | | | +5.42 ps at global route after repair, with the late branches moved and the gates balanced | run7, route stage |
+| | | -55.26 ps (TNS -1,686.8 ps) extracted after detailed route, before any ECO | run7, route stage |
 | hold at every corner | met | -12.8 ps at FF (346 endpoints), -5.3 ps at TT | run4, sign-off |
 | | | -14.80 ps at FF extracted after detailed route (flow SDC, before the ECO) | run6, route stage |
+| | | -17.22 ps at FF (TNS -2,948.4 ps) extracted after detailed route, before any ECO | run7, route stage |
 | signal slew | at most 320 ps | 316 pins over at SS (worst 513 ps), 8 at TT, 6 at FF; one pin over its capacitance limit | run4, sign-off |
 | port registers against the mean clock arrival | within 30 ps (plan), 62.5 ps (sign-off) | 87.3 ps at SS, 264 of 2,260 over (bus columns late) | run4, sign-off |
 | | | 65.4 ps at SS after the tree (bus columns 17.6 ps; the walker and invalidation registers late) | run5, clock tree |
@@ -68,6 +73,7 @@ the RTL before the tracker changes.
 | | | late branches moved in the tree stage: 42.0 ps after the tree, but hold at global route -69.91 ps at FF; not kept | clock_branches.rst |
 | | | late branches moved at global route: 38.5 ps at SS at global route (run6's tree there: 53.4 ps), before repair | clock_branches.rst |
 | | | the same moves and the gates balanced in the route stage: 36.1 ps at SS, 31.8 ps at FF at global route after repair (run6: 45.2 and 40.2 ps) | run7, route stage |
+| | | 45.8 ps at SS, 32.5 ps at FF extracted after detailed route (north 24.8 ps) | run7, route stage |
 | clock-pin slew at TT | at most 60 ps | passed | run4, sign-off |
 | static IR drop at TT, bumps 50 um apart | at most 3% per rail | sign-off ir passed; the flow's own analysis at SS read 1.9% on VDD and 2.1% on VSS | run4, sign-off |
 | power at TT with the workload's activity | - | 70.5 mW (42.5 mW of it the macros at 3 mW) | run4, sign-off |
@@ -108,7 +114,8 @@ Open (details in signoff/pending, runs/run6.rst, runs/run7.rst and doc/design_re
 - the current RTL has been routed (run6, run7) and not signed off; signoff/pending still holds run4's figures, the
   last sign-off's.
 - port registers: 67.7 ps off the mean at SS after run6's detailed route. The route stage's late-branch moves and
-  gate balance brought run7 to 36.1 ps at global route; its detailed route decides whether the sign-off's 62.5 ps holds after extraction.
+  gate balance brought run7 to 36.1 ps at global route; after run7's detailed route every port register is within 45.8 ps at SS
+  on the flow's extraction, which the sign-off command has not yet judged.
 - hold at FF (-14.80 ps after run6's route) and TT, slew and capacitance: judged only by sign-off, which has not run
   on the current design; run4's figures stand in signoff/pending.
 - the ECO stage: its repair runs on extracted parasitics with the changed nets on placement estimates; the routing
