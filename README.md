@@ -9,13 +9,13 @@ and the walks in flight. A register port on its own 100 MHz clock carries the en
 injection and counters. The block also carries two pipeline stages of the memory controller's 576-bit read-return
 bus from the west edge to the east edge. It is implemented flat on ASAP7 at 800 MHz.
 
-![placed block, each unit in a colour of its own](runs/run5_place_units.png)
+![routed block, each unit in a colour of its own](runs/run7_route_units.png)
 
-The picture is run5's placed block (`make unit-picture`): the eight macros in the middle row with the banks' logic
-(cyan) in the channels, the engine ports (green) and crossbars (yellow) in the south band, the tracker (magenta) and
-the invalidation and register units (red) in the north band, and the bus stages (dark green) in the west and east
-columns. The tracker also spreads down the two western channels, which is the cause of run5's routing overflow
-(runs/run5.rst).
+The picture is run7's routed block (`make unit-picture` on its detailed-route database): the eight macros in the
+middle row with the banks' logic (cyan) in the channels between and beside them, the engine ports (green) and the
+crossbars (yellow) in the south band, the tracker (magenta) and the invalidation and register units (red) in the
+north band, and the two bus stages (dark green) in the west and east columns. The tracker also reaches down the
+channel west of the middle macros to the crossbars. runs/run5_place_units.png is the same view of run5's placement.
 
 ## Status
 
