@@ -251,3 +251,12 @@ run's own reports. A dash means that the stage does not give the figure.
      - 0
      - 0 (router)
      - 16,026
+   * - release clone: ECO stage with the whole reroute (run6.rst)
+     - dc590d3 on release-1.0 (design of 419c1b7)
+     - ECO, extracted after every net was routed again
+     - -28.86 ps
+     - -1,245.1 ps
+     - +7.07 ps
+     - -
+     - 0 (router)
+     - 16,058

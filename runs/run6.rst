@@ -221,3 +221,36 @@ the kept wires (``Error: clknet_6_13__leaf_clk_regs 23 pin not visited #guides =
 ``checkConnectivity break, net clk``. The stage now takes up every wire, the clock's too, and routes the block again
 from the repair step's global routes, as run3's trial did with no violations left (runs/eco_second.rst); that run
 was started in the release clone at dc590d3.
+
+The whole reroute (dc590d3) ended with no router violations: 106,449 nets' wires taken up, the router's violations
+48,368, 10,177, 9,223, 752, 118, 25, 22, 7, 7 and 0. The ECO stage took 9,240 s in all on 8 threads: the repair step
+2,215 s (made again because eco.tcl changed; its database is byte for byte equal to the first one) and the reroute
+7,017 s. Extracted after the
+stage (9_eco_timing.rpt, 9_clock.rpt; the worst paths and the slew list in runs/release_eco_paths.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow SDC, extracted)
+     - detailed route (run6)
+     - after the ECO stage
+   * - setup WNS, TNS at SS
+     - -85.41 ps, -10,067.7 ps
+     - -28.86 ps, -1,245.1 ps
+   * - hold WNS at SS, FF
+     - +5.52 ps, -14.80 ps
+     - +18.82 ps, +7.07 ps
+   * - worst port register off the mean, SS / FF (sign-off allows 62.5 ps)
+     - 67.7 / 57.7 ps
+     - 66.9 / 56.6 ps
+   * - slew pins over 320 ps at SS
+     - see run6_paths.txt
+     - 3, the worst 338.95 ps (``u_tracker/_23357_/A2``)
+   * - standard cells
+     - 107,622, SLVT 13.5%
+     - 108,067, SLVT 13.7%
+
+The worst setup path after the ECO is the tracker's allocation path into ``u_tracker/gen_entry[15].vpn_q[22]``,
+launched at 514.8 ps. Hold is met at both corners on the flow's parasitics. The walker and invalidation port
+registers stay 66.9 ps off the mean, since the ECO does not change the tree. The chain then went on to final,
+views and the sign-off run in the release clone.

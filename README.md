@@ -34,10 +34,14 @@ swaps, then slew, setup and hold repair with the changed nets on placement estim
 of the rest (setup +10.06 ps on those estimates, 259 hold buffers, 455 cells changed). The installed detailed router
 cannot route only the changed nets of a reloaded routed database (it routed every net again over the wires left in
 place and stopped on a broken clock net), nor every signal net with the clock's wires kept, so the stage takes up
-every wire and routes the block again. That reroute is running in the release clone.
+every wire and routes the block again. In the release clone the reroute ended with no router
+violations, and on extracted parasitics the stage took setup from -85.41 to -28.86 ps at SS (TNS -10,067.7 to
+-1,245.1 ps) and hold at FF from -14.80 to +7.07 ps, with 108,067 cells and three tracker pins over the slew limit
+(runs/run6.rst, runs/release_eco_paths.txt).
 
 The release run is a `make signoff` in a clean clone of the release branch (release-1.0, the design of 419c1b7 with
-the ECO commits); its detailed route equals run6's byte for byte. It reached the ECO stage in this session and resumes from its saved stages.
+the ECO commits); its detailed route equals run6's byte for byte. It finished the ECO stage in this session and went on to final,
+views and the sign-off run, which had not ended when the session closed; it resumes from its saved stages.
 
 The late port registers and the worst setup path share one cause, a late clock branch over the north band
 (runs/clock_branches.rst). The route stage now feeds late branches one level higher up the tree on global-route
@@ -60,12 +64,13 @@ the RTL before the tracker changes.
 | | | -0.38 ps with ideal clocks after placement, at the tracker allocation (`gen_entry[8].vpn_q`) | run6, placement |
 | | | +0.08 ps at global route; -85.41 ps (TNS -10,067.7 ps) extracted after detailed route, before the ECO | run6, route stage |
 | | | -41.40 ps (TNS -1,015.0 ps) extracted, after the ECO's threshold-voltage swaps; the ECO then stopped | run6, ECO stage |
-| | | -32.96 ps after the swaps with the swapped nets on placement estimates, +10.06 ps after the repair on those estimates; extracted after the whole reroute: not yet measured | release clone, ECO stage |
+| | | -32.96 ps after the swaps with the swapped nets on placement estimates, +10.06 ps after the repair on those estimates; -28.86 ps (TNS -1,245.1 ps) extracted after the whole reroute | release clone, ECO stage |
 | | | +5.42 ps at global route after repair, with the late branches moved and the gates balanced | run7, route stage |
 | | | -55.26 ps (TNS -1,686.8 ps) extracted after detailed route, before any ECO | run7, route stage |
 | hold at every corner | met | -12.8 ps at FF (346 endpoints), -5.3 ps at TT | run4, sign-off |
 | | | -14.80 ps at FF extracted after detailed route (flow SDC, before the ECO) | run6, route stage |
 | | | -17.22 ps at FF (TNS -2,948.4 ps) extracted after detailed route, before any ECO | run7, route stage |
+| | | +7.07 ps at FF, +18.82 ps at SS extracted after the ECO stage | release clone, ECO stage |
 | signal slew | at most 320 ps | 316 pins over at SS (worst 513 ps), 8 at TT, 6 at FF; one pin over its capacitance limit | run4, sign-off |
 | port registers against the mean clock arrival | within 30 ps (plan), 62.5 ps (sign-off) | 87.3 ps at SS, 264 of 2,260 over (bus columns late) | run4, sign-off |
 | | | 65.4 ps at SS after the tree (bus columns 17.6 ps; the walker and invalidation registers late) | run5, clock tree |
@@ -116,11 +121,13 @@ Open (details in signoff/pending, runs/run6.rst, runs/run7.rst and doc/design_re
 - port registers: 67.7 ps off the mean at SS after run6's detailed route. The route stage's late-branch moves and
   gate balance brought run7 to 36.1 ps at global route; after run7's detailed route every port register is within 45.8 ps at SS
   on the flow's extraction, which the sign-off command has not yet judged.
-- hold at FF (-14.80 ps after run6's route) and TT, slew and capacitance: judged only by sign-off, which has not run
-  on the current design; run4's figures stand in signoff/pending.
+- hold and slew: after the ECO stage on run6's route, hold is met on the flow's extraction (+7.07 ps at FF) and
+  three tracker pins are over the 320 ps slew limit (worst 338.95 ps); run7 before any ECO has -17.22 ps at FF. The
+  sign-off command has not judged the current design; run4's figures stand in signoff/pending.
 - the ECO stage: its repair runs on extracted parasitics with the changed nets on placement estimates; the routing
   of only the changed nets, which the stage was built for, does not work with the installed detailed router on a
-  reloaded database, so every net, the clock's too, is routed again, and the clock's arrivals change with it.
+  reloaded database, so every net, the clock's too, is routed again (7,017 s in the release clone, no router
+  violations), and the clock's arrivals change with it.
 - release 1.0: not made. A full `make signoff` takes more than one session here (run6: clock tree 48 min, global
   route 83 to 95 min, detailed route 103 to 135 min, ECO repair 28 min and a whole reroute), so the release clone
   resumes from its saved stages.
