@@ -111,3 +111,20 @@ hold path at FF now runs from ``u_tracker/walk_req_valid`` into ``u_tracker/gen_
 entry gate, whose branch reaches it 93 ps after the launch: a gated branch that comes late after extraction, which
 the gate balance at global route (it only delays gates that are early) does not address. Eight tracker pins are over
 the 320 ps slew limit, the worst at 337.3 ps. The ECO stage has not run on run7.
+
+ECO stage
+---------
+
+The first ECO run on run7 (``make eco`` at 475a91f, 8 threads) stopped in the repair step. The threshold-voltage
+swaps took setup from -55.26 ps to -9.32 ps on the mixed parasitics (150 cells), and slew repair put 22 buffers on
+19 nets. The general repair then stopped in its first move:
+
+.. code-block:: none
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco.tcl, 128 GRT-0703
+
+The message comes from the global router's merge of two nets' routes, which the resizer asks for when it removes a
+buffer. The routes of the repair step are loaded from the guides that the detailed route followed, and these need
+not end at a buffer's pins. Run6's database had not met the case. The repair now runs with ``-skip_buffer_removal``
+(d12c9c0), and the second ECO run on run7 started from the same routed database.
