@@ -124,7 +124,8 @@ swaps took setup from -55.26 ps to -9.32 ps on the mixed parasitics (150 cells),
    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
    Error: eco.tcl, 128 GRT-0703
 
-The message comes from the global router's merge of two nets' routes, which the resizer asks for when it removes a
-buffer. The routes of the repair step are loaded from the guides that the detailed route followed, and these need
-not end at a buffer's pins. Run6's database had not met the case. The repair now runs with ``-skip_buffer_removal``
+In the global router's source the message belongs to the merge of two nets' routes, which buffer removal uses, so
+the cause was read from the source and not traced in the run. The routes of the repair step are loaded from the
+guides that the detailed route followed, and these need not end at a buffer's pins. Run6's database had not met the
+case. The repair now runs with ``-skip_buffer_removal``
 (d12c9c0), and the second ECO run on run7 started from the same routed database.
