@@ -12,16 +12,19 @@ $(FLOW_BUILD)/8_route.odb: export FLOW_ROUTE_STEP := detailed
 $(FLOW_BUILD)/8_route.odb: $(call flow_inputs,$(FLOW_BUILD)/7_groute.odb flow/route.tcl $(FLOW_BACK_COMMON))
 	@$(call flow_run,route,8_route)
 
-# timing repair on the extracted parasitics of the routed block, then routing of the changed nets; a net whose
-# pin the router cannot reach beside the new cells is taken up too, for at most ECO_ROUTE_ROUNDS rounds, and after
-# that every signal net is routed again on the global routes
-ECO_ROUTE_ROUNDS ?= 4
+# timing repair on the extracted parasitics of the routed block, then routing again. Routing only the changed nets
+# on the reloaded database does not work with the installed detailed router: in run6's release chain its first
+# iteration routed every net again over the wires left in place (5,242,439 violations) and then stopped on
+# "checkConnectivity break, net clk". So by default every signal net is routed again on the global routes, with
+# the clock's wires kept. ECO_ROUTE_ROUNDS=N tries the changed nets alone first, for at most N rounds, taking up
+# the net of each pin that the router cannot reach beside the new cells.
+ECO_ROUTE_ROUNDS ?= 0
 $(FLOW_BUILD)/9_eco_placed.odb: export FLOW_ECO_STEP := repair
 $(FLOW_BUILD)/9_eco_placed.odb: $(call flow_inputs,$(FLOW_BUILD)/8_route.odb flow/eco.tcl $(FLOW_BACK_COMMON))
 	@$(call flow_run,eco,9_eco_placed)
 
 $(FLOW_BUILD)/9_eco.odb: $(call flow_inputs,$(FLOW_BUILD)/9_eco_placed.odb flow/eco.tcl $(FLOW_BACK_COMMON))
-	@mkdir -p $(FLOW_BUILD)/logs; start=$$(date +%s); rm -f $(FLOW_BUILD)/9_eco_unreachable.txt; \
+	@mkdir -p $(FLOW_BUILD)/logs; start=$$(date +%s); rm -f $(FLOW_BUILD)/9_eco_unreachable.txt; status=skipped; \
 	for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
 	  FLOW_ECO_STEP=route $(flow_openroad) flow/eco.tcl > $(FLOW_BUILD)/logs/9_eco_route.log 2>&1; status=$$?; \
 	  cp $(FLOW_BUILD)/logs/9_eco_route.log $(FLOW_BUILD)/logs/9_eco_route_$$round.log; \
@@ -30,7 +33,8 @@ $(FLOW_BUILD)/9_eco.odb: $(call flow_inputs,$(FLOW_BUILD)/9_eco_placed.odb flow/
 	if [ $$status = 0 ]; then \
 	  echo "9_eco changed nets routed alone, round $$round"; \
 	elif FLOW_ECO_STEP=reroute $(flow_openroad) flow/eco.tcl > $(FLOW_BUILD)/logs/9_eco_reroute.log 2>&1; then \
-	  echo "9_eco changed nets failed to route alone ($$(grep -m1 -o 'DRT-[0-9]*' $(FLOW_BUILD)/logs/9_eco_route.log)); every signal net routed again"; \
+	  if [ $$status = skipped ]; then echo "9_eco every signal net routed again"; \
+	  else echo "9_eco changed nets failed to route alone (status $$status); every signal net routed again"; fi; \
 	else \
 	  rm -f $@; grep -E 'ERROR|Error' $(FLOW_BUILD)/logs/9_eco_reroute.log | tail -20; \
 	  echo "9_eco failed, see $(FLOW_BUILD)/logs/9_eco_route.log and 9_eco_reroute.log"; exit 1; \
