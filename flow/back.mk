@@ -15,8 +15,8 @@ $(FLOW_BUILD)/8_route.odb: $(call flow_inputs,$(FLOW_BUILD)/7_groute.odb flow/ro
 # timing repair on the extracted parasitics of the routed block, then routing again. Routing only the changed nets
 # on the reloaded database does not work with the installed detailed router: in run6's release chain its first
 # iteration routed every net again over the wires left in place (5,242,439 violations) and then stopped on
-# "checkConnectivity break, net clk". So by default every signal net is routed again on the global routes, with
-# the clock's wires kept. ECO_ROUTE_ROUNDS=N tries the changed nets alone first, for at most N rounds, taking up
+# "checkConnectivity break, net clk". So by default every net, the clock's too, is routed again on the global
+# routes (flow/eco.tcl gives the reason for the clock). ECO_ROUTE_ROUNDS=N tries the changed nets alone first, for at most N rounds, taking up
 # the net of each pin that the router cannot reach beside the new cells.
 ECO_ROUTE_ROUNDS ?= 0
 $(FLOW_BUILD)/9_eco_placed.odb: export FLOW_ECO_STEP := repair
@@ -33,8 +33,8 @@ $(FLOW_BUILD)/9_eco.odb: $(call flow_inputs,$(FLOW_BUILD)/9_eco_placed.odb flow/
 	if [ $$status = 0 ]; then \
 	  echo "9_eco changed nets routed alone, round $$round"; \
 	elif FLOW_ECO_STEP=reroute $(flow_openroad) flow/eco.tcl > $(FLOW_BUILD)/logs/9_eco_reroute.log 2>&1; then \
-	  if [ $$status = skipped ]; then echo "9_eco every signal net routed again"; \
-	  else echo "9_eco changed nets failed to route alone (status $$status); every signal net routed again"; fi; \
+	  if [ $$status = skipped ]; then echo "9_eco every net routed again"; \
+	  else echo "9_eco changed nets failed to route alone (status $$status); every net routed again"; fi; \
 	else \
 	  rm -f $@; grep -E 'ERROR|Error' $(FLOW_BUILD)/logs/9_eco_reroute.log | tail -20; \
 	  echo "9_eco failed, see $(FLOW_BUILD)/logs/9_eco_route.log and 9_eco_reroute.log"; exit 1; \

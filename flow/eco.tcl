@@ -175,22 +175,24 @@ if {$step eq "route"} {
   close $channel
 }
 
-# Every signal wire is taken up and routed again on the global routes of the repair step; the clock keeps its
-# wires, so the tree's arrivals stay as repaired.
+# Every wire is taken up, the clock's too, and routed again on the global routes of the repair step. With the clock
+# nets' wires kept, the router left pins of 156 clock nets unjoined to them after its first iteration (run6's release
+# chain: "pin not visited", 267,876 violations), and stopped on "checkConnectivity break, net clk".
+# The clock is routed again from the same global routes, and the extraction after this step times it as routed.
 if {$step eq "reroute"} {
   set cleared 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr cleared
     }
   }
-  puts "eco: wires of $cleared signal nets taken up"
+  puts "eco: wires of $cleared nets taken up, clock nets included"
   detailed_route -output_drc $drc -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
   set channel [open $summary w]
-  puts $channel "every signal net routed again, $cleared nets"
+  puts $channel "every net routed again, clock nets included, $cleared nets"
   close $channel
 }
 
