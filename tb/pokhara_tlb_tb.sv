@@ -648,11 +648,13 @@ module pokhara_tlb_tb;
     model.fabric_reset(now + 1);
   endtask
 
+  // The expectations change only once rst_n has risen, between clock edges. Changed in the release edge's own
+  // time step, they raced the walker model's sampling of a request of the old epoch on that edge.
   task automatic fabric_reset_release(bit random_edge);
+    drive_fabric_reset(1'b1, random_edge);
     walks_become_foreign();
     if (epoch_known)
       epoch = !epoch;
-    drive_fabric_reset(1'b1, random_edge);
     fabric_quiet_from = now + READY_LATEST + 2;
     clear_counts();
   endtask
