@@ -413,3 +413,31 @@ by case, by someone who did not write them, and the pipeline model was extended.
        ID and one of everything, counting the walks sent again after the completion. Fails on
        ``tracker_id_mark_case_inverted.patch``.
 
+
+Findings of the sign-off runs
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 35
+     - The gate simulation of the final netlist failed ``+test=resets`` from every start (walk ID b0 for page 199,
+       epoch 1, expected 0), while the synthesized netlist passed. The bench flipped its expected epoch and marked
+       the outstanding walks as old in the time step of the clock edge that releases the fabric reset. The walker
+       model samples requests on that same edge, and the language leaves the order of the two processes free. When
+       the bench ran first, a request of the old epoch loaded before the reset was taken as a request of the new
+       one, and its dropped response was counted as answered. Every flip-flop of the two netlists has the same
+       name and clock, and the epoch and reset registers change at the same times in both, so the netlists were
+       not at fault. The runs differ because all bench processes draw from one random state, so the order in
+       which the simulator runs them sets the stimulus.
+     - medium (bench)
+     - The bench raises ``rst_n`` first, between clock edges, and only then marks the walks and flips the epoch.
+     - The final netlist with the corrected bench passed ``+test=resets`` from two seeds and from all ones in a
+       separate copy of the gate simulation. The release run's gate simulation covers every start. Open: the
+       bench's single random state gives the synthesized and the final netlist different stimulus.
