@@ -214,3 +214,67 @@ run's own reports. A dash means that the stage does not give the figure.
      - -
      - -
      - -
+   * - late clock branches moved at global route, gates balanced (clock_branches.rst)
+     - 78891de with a scratch copy of runs/clock_branches_gr.tcl and a placement estimate before the balance
+     - global route, before repair
+     - -77.04 ps
+     - -7,763.4 ps
+     - -38.91 ps
+     - -
+     - -
+     - 15,634
+   * - release clone: ECO stage, second version (run6.rst)
+     - d20f946 to dc590d3 (design of 419c1b7)
+     - ECO repair through (+10.06 ps on estimates); routing the changed nets alone, and every signal net with the
+       clock kept, both stopped on checkConnectivity; every net routed again from dc590d3
+     - -32.96 ps (extracted, after swaps only)
+     - -570.3 ps
+     - -14.80 ps (before the hold repair)
+     - overflow allowed (GRT-0115) in the incremental route of the loaded guides
+     - -
+     - -
+   * - run7: global route (run7.rst)
+     - 5017fbe (design of 419c1b7)
+     - global route, after two repair rounds
+     - +5.42 ps (global-route parasitics)
+     - 0
+     - +9.77 ps
+     - 0
+     - -
+     - 16,026
+   * - run7: detailed route (run7.rst)
+     - 5017fbe (design of 419c1b7)
+     - detailed route, extracted, before the ECO
+     - -55.26 ps
+     - -1,686.8 ps
+     - -17.22 ps
+     - 0
+     - 0 (router)
+     - 16,026
+   * - release clone: ECO stage with the whole reroute (run6.rst)
+     - dc590d3 on release-1.0 (design of 419c1b7)
+     - ECO, extracted after every net was routed again
+     - -28.86 ps
+     - -1,245.1 ps
+     - +7.07 ps
+     - -
+     - 0 (router)
+     - 16,058
+   * - release 1.0: make signoff in a clean clone (release.rst)
+     - dc590d3 (stages), 2160b18 (sign-off run), design of 419c1b7
+     - sign-off, @V_FULL@; release bars @V_REL@
+     - -28.9 ps (sign-off)
+     - -1,245 ps
+     - +7.1 ps
+     - -
+     - 0 judged (sign-off deck, 103 of 513 windows)
+     - 16,058
+   * - run8: free-entry ranking as a parallel prefix (run8.rst)
+     - 1abcea6 on branch tracker-rank
+     - global route, after setup repair
+     - +5.29 ps (global-route parasitics)
+     - 0
+     - -83.16 ps before hold repair
+     - -
+     - -
+     - 15,722 (after the tree)

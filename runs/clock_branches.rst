@@ -141,3 +141,50 @@ matched the moved nets, chose two buffers of the macro and gate tree (``clkbuf_l
 and the run then stopped with ``EST-0104 inconsistent parasitics state`` in the parasitic estimate. Routing the
 moved nets after each round (as in the first trial) and a gate balance that survives a second incremental round
 are both needed before the change can join the route stage.
+
+Gate balance after the moves, and the route stage
+--------------------------------------------------
+
+The cause of ``EST-0104`` was read from the parasitic estimator's source: its database callbacks put every net that
+the moves (direct database edits) change into a set of invalid nets; ``estimate_parasitics -global_routing``
+estimates every net again but leaves that set as it is, and the resizer's next incremental guard refuses to start
+while the set is not empty. ``estimate_parasitics -placement`` empties it. A third trial on run6's clock-tree
+database (6 threads) ran the same two rounds of moves, each with its moved nets routed again, then a placement
+estimate, the global-route estimate, and the gate balance in a new incremental round. The balance went through:
+
+.. code-block:: none
+
+   balance: round 1, free registers' mean 428.9 ps at ss, 60 gates more than 10 ps ahead
+   balance: round 2, free registers' mean 428.9 ps at ss, 0 gates more than 10 ps ahead
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (global-route parasitics, before repair)
+     - run6's tree
+     - three branches moved
+     - and 60 gates balanced
+   * - setup WNS, TNS at SS
+     - -77.29 ps, -7,705.2 ps
+     - -77.04 ps, -7,763.4 ps
+     - -77.04 ps, -7,763.4 ps
+   * - hold WNS at FF, TNS at FF
+     - -21.53 ps, -9,927.2 ps
+     - -38.91 ps, -8,032.4 ps
+     - -38.91 ps, -7,841.5 ps
+   * - clk registers at SS
+     - 399.6 to 484.4 ps, mean 431.0 ps
+     - 402.1 to 473.4 ps, mean 429.4 ps
+     - 406.7 to 473.4 ps, mean 435.9 ps
+   * - port registers, worst off the mean, SS / FF
+     - 53.4 / 45.5 ps
+     - 38.5 / 34.1 ps
+     - 32.0 / 30.4 ps
+   * - by group at SS: engine, north, bus west, bus east
+     - 30.9, 53.4, 48.3, 48.3 ps
+     - 22.2, 38.5, 32.4, 32.4 ps
+     - 28.7, 32.0, 25.8, 25.8 ps
+
+The balance raises the mean by 6.5 ps, which brings the south engine group 6.5 ps further from it and the north and
+bus groups nearer. The procedure is now in the route stage (flow/clock_branches.tcl, called from flow/route.tcl
+before the repair rounds), and run7 is the first run with it.

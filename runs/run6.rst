@@ -174,3 +174,83 @@ tracker nets incompletely routed, in the north band and under the memory row. Th
 (runs/eco_second.rst) did not meet it. The ECO stage therefore produced no database in run6, and final, views
 and sign-off did not run. What it did measure: threshold-voltage swaps alone, which need no new wires, take the
 routed block from -85.41 to -41.40 ps at SS.
+
+ECO stage, second version, in the release clone
+-----------------------------------------------
+
+A clean clone of the repository (commit 78891de, then the release branch's ECO commits d20f946, 61d2001, 5fcf037
+and dc590d3) ran ``make signoff`` on 8 threads. Its stages up to global route had been made in the previous
+session; its detailed route took 6,178 s and wrote an 8_route.odb byte for byte equal to run6's (same SHA-256
+digest, 0bdec8f9...). The ECO stage's repair step was changed after reading the installed resizer's Tcl procedures
+(``info body repair_timing``) and the public OpenROAD source of the resizer and the parasitic estimator:
+
+* ``repair_timing`` switches the parasitics source to detailed routing whenever the block is routed, and under
+  that source the resizer builds a net's buffer tree from its global route, where the routes of tracker nets miss
+  pins (RSZ-0074). The stage now calls it with the source kept at placement estimates for the changed nets; every
+  other net keeps its extracted parasitics.
+* The router's incremental mode starts from the guides that the detailed route followed, which the database keeps,
+  and not from a fresh global route of the routed block. Its end allows the overflow that those guides stand for.
+* Added and resized cells get one free site on each side in legalization.
+
+The repair step (1,695 s) then ran through:
+
+.. code-block:: none
+
+   == routed, after threshold-voltage swaps
+   ss  setup WNS   -32.96 ps  TNS     -570.3 ps  hold WNS     5.52 ps  TNS        0.0 ps
+   ff  setup WNS   263.80 ps  TNS        0.0 ps  hold WNS   -14.80 ps  TNS      -84.4 ps
+   [INFO RSZ-0051] Resized 273 instances: 0 up, 0 up match, 0 down, 273 VT
+   [INFO RSZ-0034] Found 12 slew violations.
+   [INFO RSZ-0038] Inserted 16 buffers in 12 nets.
+       final |       0 |      35 |       15 |      0 |    10 |    +0.0% |   10.064 |  -106359.3 |        0.0 |      0 | u_tracker/gen_entry\[8\].vpn_q\[14\]$_DFFE_PP_/D
+   [INFO RSZ-0046] Found 367 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 259 hold buffers.
+   eco: 299 cells swapped to the other threshold voltage in place; 455 cells added, resized or moved; wires of 452 nets taken up
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The swaps reach -32.96 ps here against -41.40 ps in the first version, because the swapped cells' nets are now
+timed on placement estimates instead of global routes. Setup +10.06 ps and the hold repair are figures on those
+estimates; only the extraction after routing counts.
+
+Routing the changed nets alone failed. Pin access found an access point for every pin (``#stdCellPinNoAp = 0``), so
+the padding answered run4's DRT-1231, but the router, given the reloaded database with 452 nets' wires taken up,
+routed every net again in its first iteration over the wires left in place and ended it with 5,242,439 violations,
+then stopped on ``Error: checkConnectivity break, net clk``. Routing every signal net again with the clock's wires
+kept failed as well: after its first iteration (267,876 violations) the pins of 156 clock nets were not joined to
+the kept wires (``Error: clknet_6_13__leaf_clk_regs 23 pin not visited #guides = 221``), and it stopped on the same
+``checkConnectivity break, net clk``. The stage now takes up every wire, the clock's too, and routes the block again
+from the repair step's global routes, as run3's trial did with no violations left (runs/eco_second.rst); that run
+was started in the release clone at dc590d3.
+
+The whole reroute (dc590d3) ended with no router violations: 106,449 nets' wires taken up, the router's violations
+48,368, 10,177, 9,223, 752, 118, 25, 22, 7, 7 and 0. The ECO stage took 9,240 s in all on 8 threads: the repair step
+2,215 s (made again because eco.tcl changed; its database is byte for byte equal to the first one) and the reroute
+7,017 s. Extracted after the
+stage (9_eco_timing.rpt, 9_clock.rpt; the worst paths and the slew list in runs/release_eco_paths.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow SDC, extracted)
+     - detailed route (run6)
+     - after the ECO stage
+   * - setup WNS, TNS at SS
+     - -85.41 ps, -10,067.7 ps
+     - -28.86 ps, -1,245.1 ps
+   * - hold WNS at SS, FF
+     - +5.52 ps, -14.80 ps
+     - +18.82 ps, +7.07 ps
+   * - worst port register off the mean, SS / FF (sign-off allows 62.5 ps)
+     - 67.7 / 57.7 ps
+     - 66.9 / 56.6 ps
+   * - slew pins over 320 ps at SS
+     - see run6_paths.txt
+     - 3, the worst 338.95 ps (``u_tracker/_23357_/A2``)
+   * - standard cells
+     - 107,622, SLVT 13.5%
+     - 108,067, SLVT 13.7%
+
+The worst setup path after the ECO is the tracker's allocation path into ``u_tracker/gen_entry[15].vpn_q[22]``,
+launched at 514.8 ps. Hold is met at both corners on the flow's parasitics. The walker and invalidation port
+registers stay 66.9 ps off the mean, since the ECO does not change the tree. The chain then went on to final,
+views and the sign-off run in the release clone.
