@@ -37,5 +37,6 @@ capture behind the entry gate (380.3 ps) take most of the cycle. Before repair a
 runs repair setup to the margin at global route, so the change shows no gain that this stage can measure; the
 ranking's cells are no longer on the worst paths, and the page bit's fanout and the clock skew between the miss
 registers and the entry gates are. The change stays on its branch until a routed run of it is extracted. Hold at FF
-after the tree was worse in run8 (-22.85 ps) and was repaired at global route; the run was not taken to detailed
-routing in this session.
+after the tree was worse in run8 (-22.85 ps), and after the late-branch moves at global route it was -83.16 ps at SS
+over 3,041 endpoints; the hold repair of that stage had not ended when these figures were taken, and the run was not
+taken to detailed routing.
