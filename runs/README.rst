@@ -260,3 +260,21 @@ run's own reports. A dash means that the stage does not give the figure.
      - -
      - 0 (router)
      - 16,058
+   * - release 1.0: make signoff in a clean clone (release.rst)
+     - dc590d3 (stages), 2160b18 (sign-off run), design of 419c1b7
+     - sign-off run and release-bar run under way (setup, slew open)
+     - -28.9 ps (sign-off)
+     - -1,245 ps
+     - +7.1 ps
+     - -
+     - 0 judged (sign-off deck, 103 of 513 windows)
+     - 16,058
+   * - run8: free-entry ranking as a parallel prefix (run8.rst)
+     - 1abcea6 on branch tracker-rank
+     - global route, after setup repair
+     - +5.29 ps (global-route parasitics)
+     - 0
+     - -83.16 ps before hold repair
+     - -
+     - -
+     - 15,722 (after the tree)
