@@ -262,7 +262,7 @@ run's own reports. A dash means that the stage does not give the figure.
      - 16,058
    * - release 1.0: make signoff in a clean clone (release.rst)
      - dc590d3 (stages), 2160b18 (sign-off run), design of 419c1b7
-     - sign-off, @V_FULL@; release bars @V_REL@
+     - sign-off OPEN (slack, clocks, electrical); release bars FAIL (and record)
      - -28.9 ps (sign-off)
      - -1,245 ps
      - +7.1 ps

@@ -9,72 +9,73 @@ and the walks in flight. A register port on its own 100 MHz clock carries the en
 injection and counters. The block also carries two pipeline stages of the memory controller's 576-bit read-return
 bus from the west edge to the east edge. It is implemented flat on ASAP7 at 800 MHz.
 
-![placed block, each unit in a colour of its own](runs/run5_place_units.png)
+![routed block of release 1.0, each unit in a colour of its own](runs/release_units.png)
 
-The picture is run5's placed block (`make unit-picture`): the eight macros in the middle row with the banks' logic
-(cyan) in the channels, the engine ports (green) and crossbars (yellow) in the south band, the tracker (magenta) and
-the invalidation and register units (red) in the north band, and the bus stages (dark green) in the west and east
-columns. The tracker also spreads down the two western channels, which is the cause of run5's routing overflow
-(runs/run5.rst).
+The picture is release 1.0's routed block (`make unit-picture` on the release clone's ECO database): the eight macros
+in the middle row with the banks' logic (cyan) in the channels between and beside them, the engine ports (green) and
+the crossbars (yellow) in the south band, the tracker (magenta) and the invalidation and register units (red) in the
+north band, and the two bus stages (dark green) in the west and east columns. The tracker also reaches down the
+channel west of the middle macros to the crossbars.
 
-## Status
+## Release 1.0
 
-The block is **not signed off**, and release 1.0 has not been made. The last whole sign-off run is run4 (commit
-2fe414f, SIGNOFF FAIL, 25 checks passed; failed: electrical; open: slack, clocks), on the RTL before the tracker
-changes of review rows 30 and 31. Its misses stand in signoff/pending with their figures, its worst paths in
-runs/run4_paths.txt and its figures in runs/signoff.csv.
+Release 1.0 (tag `v1.0`) is **not signed off**. It is the RTL of commit 419c1b7 with the flow of branch release-1.0,
+built by `make signoff` in a clean clone of that branch on 8 threads. The stages from synthesis to the hand-off views
+ran at dc590d3 and the commits before it, each stage kept by the content hashes of its inputs where a later commit
+left them unchanged. A bench fix (review table row 35) and the new pending list followed at 2160b18, and `make
+signoff` ran again there: it kept every stage by its hashes and ran the sign-off command and the project's own checks.
+Its sign-off run gave **SIGNOFF OPEN** (25 groups passed; open: slack, clocks, electrical), and `signoff run
+signoff/pokhara_tlb.toml --release` on the same clone gave **SIGNOFF FAIL** (25 passed; failed: slack, clocks,
+electrical, record), since every open item fails under the release bars. The record check compared the run with
+runs/signoff.csv as it stood before that run; the release commits the file that the sign-off run wrote. The commits from 2160b18 to `v1.0`
+change only README.md, runs/ and doc/design_review.rst (`git diff --stat 2160b18 v1.0`). runs/release.rst records the
+run, and runs/handoff.rst shows the final netlist's memories and the bench's hit latencies.
 
-The current design has been routed once: run6 (the design of commit 419c1b7, with the flow of e10be87) reached a
-detailed route with no router violations, and on extracted parasitics it misses setup by 85.41 ps at SS and hold
-by 14.80 ps at FF, with the walker and invalidation port registers 67.7 ps off the clock's mean at SS against the
-sign-off's 62.5 ps (runs/run6.rst). Its ECO stage, the first to run in the chain, took setup to -41.40 ps by
-threshold-voltage swaps alone and then stopped in repair: the fresh global route of the routed block leaves tracker
-nets incompletely routed (RSZ-0074), so final, views and sign-off did not run. A `make signoff` from a clean clone of
-edf8640, started for the release, was stopped in detailed route, since it could not end within the session; its
-stages up to global route had given the same figures as run6's.
+| open item | release run | cause |
+|---|---|---|
+| setup at SS | -28.9 ps, 93 of 32,815 endpoints, 1.245 ns in all | the tracker's allocation, from a lane's miss page through the compare with all 16 entries, the no-match tree, the free-entry choice and the lane order into a new entry's page registers, in one cycle; every cell on the worst path is already SLVT, and the launch on the miss registers' branch (514.8 ps) comes 60 ps after the capture behind the entry gate (454.4 ps) |
+| hand-off views read back | every view read by a tool that uses it | abstract, Liberty of three corners, netlist and GDS passed; SPEF of each corner failed: 1,579 `clkload` drivers unannotated | the extraction or the read-back's netlist and the tree's dummy-load cells; not yet found |
+| signal slew at SS | 3 pins over 320 ps, worst 338.9 ps at `u_tracker/_23357_/A2` | tracker nets sized on placement estimates in the ECO repair, then routed again with every other net |
+| port registers against the mean clock arrival at SS | 66.9 ps against 62.5 ps, 33 of 2,266 over (`u_inval/inval_kind[1]` at 506.9 ps, mean 440 ps); met at TT and FF | the north clock branch of the walker and invalidation port registers is one level deeper than the mean |
 
-The late port registers and the worst setup path share one cause, a late clock branch over the north band
-(runs/clock_branches.rst). Feeding late branches one level higher up the tree in the clock-tree stage, chosen on
-placement estimates, made hold at global route fall to -69.91 ps at FF (run6: -21.53 ps), so it was not taken into
-the flow. Chosen on global-route parasitics instead, the same moves brought every port group 9 to 15 ps nearer
-the mean (north 53.4 to 38.5 ps at SS) with setup unchanged; that version is not yet in the route stage.
+Every other group that the sign-off command judges passed in the release run: lock, design, size, structure, equiv,
+lvs, placement, bench, coverage, crossings, gate simulation (24 of 24), power, rtl, parasitics, corners, drc,
+mutants, grid, ir, macros, constrained, sdc, routing and goals. The project's own checks after it passed but one: the static drop set-up, scan flush, four-state reset check, SLVT
+share, floorplan check and the final netlist's memories passed, and the views' read-back failed. The SPEF of each
+corner leaves 1,579 drivers with loads unannotated, all of them the clock tree's `clkload` cells, and the cause has
+not been found (runs/release.rst).
 
 ## Targets and results
 
-Figures come from the run named beside them; runs/README.rst lists the runs with their commits. Paths through the
-macros rest on the memory's typical-only view with a 10% derate, so those figures are estimates. Run4's figures are of
-the RTL before the tracker changes.
+Figures come from the release run unless another run is named; runs/README.rst lists every run with its commit.
+Paths through the macros rest on the memory's typical-only view with a 10% derate, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock at SS with OCV and 38 ps uncertainty | 1.25 ns, setup met | -70.3 ps, 616 endpoints (tracker allocation) | run4, sign-off |
-| | | -0.38 ps with ideal clocks after placement, at the tracker allocation (`gen_entry[8].vpn_q`) | run6, placement |
-| | | +0.08 ps at global route; -85.41 ps (TNS -10,067.7 ps) extracted after detailed route, before the ECO | run6, route stage |
-| | | -41.40 ps (TNS -1,015.0 ps) extracted, after the ECO's threshold-voltage swaps; the ECO then stopped | run6, ECO stage |
-| hold at every corner | met | -12.8 ps at FF (346 endpoints), -5.3 ps at TT | run4, sign-off |
-| | | -14.80 ps at FF extracted after detailed route (flow SDC, before the ECO) | run6, route stage |
-| signal slew | at most 320 ps | 316 pins over at SS (worst 513 ps), 8 at TT, 6 at FF; one pin over its capacitance limit | run4, sign-off |
-| port registers against the mean clock arrival | within 30 ps (plan), 62.5 ps (sign-off) | 87.3 ps at SS, 264 of 2,260 over (bus columns late) | run4, sign-off |
-| | | 65.4 ps at SS after the tree (bus columns 17.6 ps; the walker and invalidation registers late) | run5, clock tree |
-| | | 67.7 ps at SS, 57.7 ps at FF extracted after detailed route (north registers late) | run6, route stage |
-| | | late branches moved in the tree stage: 42.0 ps after the tree, but hold at global route -69.91 ps at FF; not kept | clock_branches.rst |
-| | | late branches moved at global route: 38.5 ps at SS at global route (run6's tree there: 53.4 ps), before repair | clock_branches.rst |
-| clock-pin slew at TT | at most 60 ps | passed | run4, sign-off |
-| static IR drop at TT, bumps 50 um apart | at most 3% per rail | sign-off ir passed; the flow's own analysis at SS read 1.9% on VDD and 2.1% on VSS | run4, sign-off |
-| power at TT with the workload's activity | - | 70.5 mW (42.5 mW of it the macros at 3 mW) | run4, sign-off |
-| DRC and LVS | kit deck, no class beyond a stock block's | LVS passed; DRC passed (0 judged violations on 103 of 513 windows) | run4, sign-off |
-| final netlist against the RTL | sign-off rtl and equiv | both passed; four bank-number bits that synthesis ties off are listed as recoded | run4, sign-off |
-| micro-cache hit latency | at most 3 cycles | 3 | bench `+test=latency`, HEAD |
-| shared-cache hit latency | at most 7 cycles | 7 | bench `+test=latency`, HEAD |
-| micro lookups a cycle | 8 | 8.000 | bench `+test=workload`, HEAD |
-| shared lookups a cycle | 4 | 4.000 (3.355 on random pages) | bench `+test=workload`, HEAD |
-| SLVT share | at most 25% of cells | 13.95% (run5 after the tree: 14.9%) | run4, `make slvt-share` |
-| outline and utilization | about 1.4:1 at 52% | core 257.90 x 184.14 um (1.401:1), 51.9% at the floorplan | run6, floorplan |
-| die area (locked goal) | at most 49,900 um2 | 49,419 um2 (262.224 x 188.460 um) | run6, floorplan |
-| signal layers | M1 to M7 for signals, M8 and M9 for power | 0 signal nets above M7 | run4, `make check-floorplan` |
-| planned size | about 47,000 placed instances | 93,769 cells placed before the tree, 107,622 after detailed routing; taps and fill aside | run6 |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | CI trial on 1681feb |
-| mutants | sign-off's bars (26 of 30, 14 of 20 in control logic) | 30 of 30, 18 of 20 in control logic; both survivors change nothing at the pins (review table rows 22 and 29) | CI trial on 1681feb |
+| fabric clock at SS with OCV and 38 ps uncertainty | 1.25 ns, setup met | -28.9 ps, 93 endpoints, TNS 1,245 ps (tracker allocation) | release, sign-off |
+| | | -55.26 ps (TNS 1,686.8 ps) after detailed route, before any ECO, with the late clock branches moved | run7, route stage |
+| hold at every corner | met | +18.8 ps at SS, +13.5 ps at TT, +7.1 ps at FF | release, sign-off |
+| signal slew | at most 320 ps | 3 pins over at SS (worst 338.9 ps), none at TT and FF | release, sign-off |
+| signal capacitance | within Liberty's limits | passed | release, sign-off |
+| port registers against the mean clock arrival | within 30 ps (plan), 62.5 ps (sign-off) | 66.9 ps at SS, 33 of 2,266 over (north registers late); met at TT and FF | release, sign-off |
+| | | 45.8 ps at SS, 32.5 ps at FF after detailed route (flow extraction), with the late branches moved | run7, route stage |
+| clock-pin slew at TT | at most 60 ps | passed | release, sign-off |
+| static IR drop at TT, bumps 50 um apart | at most 3% per rail | 1.92% (13.4 mV), passed | release, sign-off |
+| power at TT with the workload's activity | - | 70.7 mW (42.5 mW of it the macros, 8.6 mW the clock, 1.4 mW leakage) | release, sign-off |
+| DRC and LVS | kit deck, no class beyond a stock block's | LVS passed; DRC passed on 103 of 513 windows | release, sign-off |
+| final netlist against the RTL | sign-off rtl and equiv | both passed (rtl: 1,213 of 49,127 compare points rest on 20,000 random cycles) | release, sign-off |
+| gate simulation | every bench run on both netlists | 24 of 24 passed | release, sign-off |
+| micro-cache hit latency | at most 3 cycles | 3 | release, bench |
+| shared-cache hit latency | at most 7 cycles | 7 | release, bench |
+| micro lookups a cycle | 8 | 8.000 | bench `+test=workload` |
+| shared lookups a cycle | 4 | 4.000 (3.355 on random pages) | bench `+test=workload` |
+| SLVT share | at most 25% of cells | 13.7% | release, ECO stage |
+| outline and utilization | about 1.4:1 at 52% | core 257.90 x 184.14 um (1.401:1), 51.9% at the floorplan | release, floorplan |
+| die area (locked goal) | at most 49,900 um2 | 49,419 um2 (262.224 x 188.460 um) | release, floorplan |
+| signal layers | M1 to M7 for signals, M8 and M9 for power | no signal wire on M8 or M9 (sign-off wire lengths by layer) | release, sign-off |
+| planned size | about 47,000 placed instances | 93,769 cells placed before the tree, 108,067 after the ECO; taps and fill aside | release |
+| coverage | 90% of lines and branches | passed (3 of 3) | release, sign-off |
+| mutants | sign-off's bars | passed; two survivors change nothing at the pins (review table rows 22 and 29) | release, sign-off |
 
 The synthesized netlist is about twice the planned size even with the smallest micro-cache (four entries), with
 the function neither cut nor padded (doc/plan.rst, First synthesis). The sign-off command's size check allows 1.5
@@ -86,29 +87,31 @@ Closed: the specification (doc/plan.rst, doc/interface.rst with the outcome of e
 doc/design_review.rst, doc/integration.rst); the RTL of every unit at full size; the protocol models (`make model`,
 nine faults caught by `make -C model faults`); the testbench with twelve runs, coverage and mutants in CI, with the
 tracker's wait bound taken from the Interface document; the constraints of both modes; the flow from synthesis to GDS
-and the hand-off views with a read-back of every view (`make views-readback`, failing demonstration
-`make views-readback-fails`); the hand-off record generator (`make handoff-record`); the project's own checks (scan
-flush through all 16 chains, four-state reset check, SLVT share, floorplan and scan targets, the static drop set-up,
-no withdrawn memory in the synthesized and the final netlist), each seen to fail on a bad input.
+with the ECO stage on the routed block; the hand-off views with a read-back of every view (`make views-readback`,
+failing demonstration `make views-readback-fails`), whose SPEF step fails on the release; the hand-off record (`make handoff-record`); the project's own
+checks (scan flush through all 16 chains, four-state reset check, SLVT share, floorplan and scan targets, the static
+drop set-up, no withdrawn memory in the synthesized and the final netlist), each seen to fail on a bad input. Hold,
+capacitance, DRC, LVS, equivalence, gate simulation, power and the grid pass in the release run.
 
-Open (details in signoff/pending, runs/run5.rst and doc/design_review.rst):
+Open (details in signoff/pending, runs/release.rst, runs/run7.rst and doc/design_review.rst):
 
-- setup at SS: run6 misses by 85.41 ps after extraction, on a path launched 141.5 ps after its capture by the late
-  north clock branch (runs/run6_paths.txt). The tracker's allocation path (compare, no-match tree and the ranking of
-  free entries) is still in one cycle; moving the compare a cycle ahead cost the routing and bought little (run5).
-- the current RTL has been routed once (run6) and not signed off.
-- port registers: 67.7 ps off the mean at SS after run6's detailed route (runs/run6.rst). Late branches moved on
-  global-route parasitics brought the north group to 38.5 ps at global route; putting that into the route stage,
-  with the clock gates balanced after it (the trial stopped there on EST-0104), and routing it, is the next step.
-- hold at FF (-14.80 ps after run6's route) and TT, slew and capacitance: judged only by sign-off, which has not run
-  on the current design; run4's figures stand in signoff/pending.
-- the ECO stage: its threshold-voltage swaps work on the routed block (-85.41 to -41.40 ps, no new wires); its
-  repair with new cells stops on tracker nets whose fresh global route reaches only some pins (RSZ-0074, twenty
-  nets in run6). Next: a global route that leaves no net open before the repair, or repair outside the router's
-  incremental mode with the new nets on placement estimates (run3's trial of that stopped on GRT-0703,
-  runs/eco_second.rst).
-- release 1.0: not made. A full `make signoff` takes more than one session here (run6: clock tree 48 min, global
-  route 83 min, detailed route 135 min), so the release run needs a session of its own.
+- setup at SS, -28.9 ps: the tracker's allocation path is still in one cycle. Moving the compare a cycle ahead cost
+  the routing and bought little (run5, review row 32). A parallel-prefix ranking of free entries is proven equal to
+  the released tracker on branch tracker-rank; at global route it repairs to the same margin as the released RTL
+  (runs/run8.rst), and it has not been routed.
+- port registers against the mean clock arrival: 66.9 ps at SS, 33 of 2,266 over. The route stage's late-branch moves on main (run7) bring
+  every port register within 45.8 ps at SS on the flow's extraction; they are not in 1.0.
+- the views' read-back fails the SPEF of every corner: 1,579 drivers of the clock tree's `clkload` cells are
+  unannotated, cause not found.
+- three slew pins at SS in the tracker, left by the ECO stage's whole reroute.
+- the ECO stage routes every net again, the clock's too, since the installed detailed router cannot route only the
+  changed nets of a reloaded routed database; the repair's estimates then hold only until the extraction after it.
+- the final stage of the release clone was stopped by the end of a session after it had written the database, DEF,
+  netlist, GDS and SPEF, during its closing timing report and the flow's own drop analysis. make took its outputs as
+  current when it resumed, so the release has no flow-side final timing report or drop analysis; the sign-off run's
+  timing and drop analysis stand for them. A stage that is stopped after it writes its database is taken as done.
+- the bench draws every process's stimulus from one random state, so the synthesized and the final netlist get
+  different stimulus in gate simulation (review table row 35).
 - the record rule of review row 31 is not in the pipeline model, which has no micro-caches.
 
 ## Layout of the repository
@@ -144,11 +147,13 @@ memory checks with their failing demonstrations; `signoff run --early` on the pl
 four-state reset check and the SLVT share, each with a bad-input run. One synthesis serves every step that reads it.
 Each step's time, with its start and end, goes to build/ci/times.txt. In clean clones on this 15-core machine the
 whole CI took 915 s (commit cdfdb30), 1,094 s (commit 1681feb) and 864 s (commit d30241c), with 13 steps
-passed. The critical path is
+passed; a clean clone of ddb038c took 1,252 s (13 passed) on six cores while two flow runs held the other nine, and
+one of main at 0f1dc0a took 1,184 s (13 passed) on seven cores beside a global route. The critical path is
 synthesis (303 to 347 s), floorplan, grid and scan (267 s), global placement (to 767 to 876 s from the start) and the
 early sign-off run (148 to 218 s); the function step (580 s) and the scan flushes run beside it.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the views, runs the sign-off command and the
-project's own checks, and writes the time of each stage to build/signoff/times.txt (about five hours on 8 threads).
+project's own checks, and writes the time of each stage to build/signoff/times.txt (about eight to nine hours on 8
+threads, summed from run6's and the release clone's stage times, with the ECO stage's whole reroute).
 Other targets: `make bench`, `make model`, `make place`, `make views`, `make views-readback`, `make handoff-record`,
 `make pictures`, `make unit-picture`, `make function`.
