@@ -19,25 +19,31 @@ channel west of the middle macros to the crossbars.
 
 ## Release 1.0
 
-Release 1.0 is being made and is **not signed off**. It is the RTL of commit 419c1b7 with the flow of branch
-release-1.0, built by `make signoff` in a clean clone of that branch on 8 threads. The stages from synthesis to the
-hand-off views ran at dc590d3 and the commits before it, each stage kept by the content hashes of its inputs where a
-later commit left them unchanged. A bench fix (review table row 35) and the new pending list followed at 2160b18, and
-`make signoff` ran again there: it kept every stage by its hashes and started the sign-off command, with
-`signoff run signoff/pokhara_tlb.toml --release` beside it on the same clone. When this was written both runs had
-judged every group but the timing audit and the clock checks, so neither verdict is known yet and `v1.0` is not
-tagged. Under the release bars the run fails, since the setup miss below is open. runs/handoff.rst shows the final
-netlist's memories and the bench's hit latencies from this run.
+Release 1.0 (tag `v1.0`) is **not signed off**. It is the RTL of commit 419c1b7 with the flow of branch release-1.0,
+built by `make signoff` in a clean clone of that branch on 8 threads. The stages from synthesis to the hand-off views
+ran at dc590d3 and the commits before it, each stage kept by the content hashes of its inputs where a later commit
+left them unchanged. A bench fix (review table row 35) and the new pending list followed at 2160b18, and `make
+signoff` ran again there: it kept every stage by its hashes and ran the sign-off command and the project's own checks.
+Its sign-off run gave **SIGNOFF OPEN** (25 groups passed; open: slack, clocks, electrical), and `signoff run
+signoff/pokhara_tlb.toml --release` on the same clone gave **SIGNOFF FAIL** (25 passed; failed: slack, clocks,
+electrical, record), since every open item fails under the release bars. The record check compared the run with
+runs/signoff.csv as it stood before that run; the release commits the file that the sign-off run wrote. The commits from 2160b18 to `v1.0`
+change only README.md, runs/ and doc/design_review.rst (`git diff --stat 2160b18 v1.0`). runs/release.rst records the
+run, and runs/handoff.rst shows the final netlist's memories and the bench's hit latencies.
 
 | open item | release run | cause |
 |---|---|---|
-| setup at SS | -28.9 ps, 93 of 32,815 endpoints, 1.245 ns in all | the tracker's allocation, from a lane's miss page through the compare with all 16 entries, the no-match tree, the free-entry choice and the lane order into a new entry's page registers, in one cycle; every logic cell on the worst path is already SLVT, and the launch on the miss registers' branch (514.8 ps) comes 60 ps after the capture behind the entry gate (454.4 ps) |
+| setup at SS | -28.9 ps, 93 of 32,815 endpoints, 1.245 ns in all | the tracker's allocation, from a lane's miss page through the compare with all 16 entries, the no-match tree, the free-entry choice and the lane order into a new entry's page registers, in one cycle; every cell on the worst path is already SLVT, and the launch on the miss registers' branch (514.8 ps) comes 60 ps after the capture behind the entry gate (454.4 ps) |
+| hand-off views read back | every view read by a tool that uses it | abstract, Liberty of three corners, netlist and GDS passed; SPEF of each corner failed: 1,579 `clkload` drivers unannotated | the extraction or the read-back's netlist and the tree's dummy-load cells; not yet found |
 | signal slew at SS | 3 pins over 320 ps, worst 338.9 ps at `u_tracker/_23357_/A2` | tracker nets sized on placement estimates in the ECO repair, then routed again with every other net |
-| port registers against the mean clock arrival | not yet judged; 66.9 ps at SS and 56.6 ps at FF on the flow's extraction after the ECO stage, against 62.5 ps | the north clock branch of the walker and invalidation port registers is one level deeper than the mean |
+| port registers against the mean clock arrival at SS | 66.9 ps against 62.5 ps, 33 of 2,266 over (`u_inval/inval_kind[1]` at 506.9 ps, mean 440 ps); met at TT and FF | the north clock branch of the walker and invalidation port registers is one level deeper than the mean |
 
-Every other group that the sign-off command had judged passed: lock, design, size, structure, equiv, lvs,
-placement, bench, coverage, crossings, gate simulation (24 of 24), power, rtl, parasitics, corners, drc, mutants,
-grid and macros. The project's own checks run after the sign-off run.
+Every other group that the sign-off command judges passed in the release run: lock, design, size, structure, equiv,
+lvs, placement, bench, coverage, crossings, gate simulation (24 of 24), power, rtl, parasitics, corners, drc,
+mutants, grid, ir, macros, constrained, sdc, routing and goals. The project's own checks after it passed but one: the static drop set-up, scan flush, four-state reset check, SLVT
+share, floorplan check and the final netlist's memories passed, and the views' read-back failed. The SPEF of each
+corner leaves 1,579 drivers with loads unannotated, all of them the clock tree's `clkload` cells, and the cause has
+not been found (runs/release.rst).
 
 ## Targets and results
 
@@ -51,11 +57,11 @@ Paths through the macros rest on the memory's typical-only view with a 10% derat
 | hold at every corner | met | +18.8 ps at SS, +13.5 ps at TT, +7.1 ps at FF | release, sign-off |
 | signal slew | at most 320 ps | 3 pins over at SS (worst 338.9 ps), none at TT and FF | release, sign-off |
 | signal capacitance | within Liberty's limits | passed | release, sign-off |
-| port registers against the mean clock arrival | within 30 ps (plan), 62.5 ps (sign-off) | 66.9 ps at SS, 56.6 ps at FF (flow extraction, north registers late); sign-off not yet ended | release, ECO stage |
-| | | 45.8 ps at SS, 32.5 ps at FF after detailed route, with the late branches moved | run7, route stage |
+| port registers against the mean clock arrival | within 30 ps (plan), 62.5 ps (sign-off) | 66.9 ps at SS, 33 of 2,266 over (north registers late); met at TT and FF | release, sign-off |
+| | | 45.8 ps at SS, 32.5 ps at FF after detailed route (flow extraction), with the late branches moved | run7, route stage |
 | clock-pin slew at TT | at most 60 ps | passed | release, sign-off |
-| static IR drop at TT, bumps 50 um apart | at most 3% per rail | passed (grid) | release, sign-off |
-| power at TT with the workload's activity | - | power group passed; figure in the run's report once it ends | release, sign-off |
+| static IR drop at TT, bumps 50 um apart | at most 3% per rail | 1.92% (13.4 mV), passed | release, sign-off |
+| power at TT with the workload's activity | - | 70.7 mW (42.5 mW of it the macros, 8.6 mW the clock, 1.4 mW leakage) | release, sign-off |
 | DRC and LVS | kit deck, no class beyond a stock block's | LVS passed; DRC passed on 103 of 513 windows | release, sign-off |
 | final netlist against the RTL | sign-off rtl and equiv | both passed (rtl: 1,213 of 49,127 compare points rest on 20,000 random cycles) | release, sign-off |
 | gate simulation | every bench run on both netlists | 24 of 24 passed | release, sign-off |
@@ -66,7 +72,7 @@ Paths through the macros rest on the memory's typical-only view with a 10% derat
 | SLVT share | at most 25% of cells | 13.7% | release, ECO stage |
 | outline and utilization | about 1.4:1 at 52% | core 257.90 x 184.14 um (1.401:1), 51.9% at the floorplan | release, floorplan |
 | die area (locked goal) | at most 49,900 um2 | 49,419 um2 (262.224 x 188.460 um) | release, floorplan |
-| signal layers | M1 to M7 for signals, M8 and M9 for power | 0 signal nets above M7 (run4); the release's check runs after its sign-off run | release, `make check-floorplan` |
+| signal layers | M1 to M7 for signals, M8 and M9 for power | no signal wire on M8 or M9 (sign-off wire lengths by layer) | release, sign-off |
 | planned size | about 47,000 placed instances | 93,769 cells placed before the tree, 108,067 after the ECO; taps and fill aside | release |
 | coverage | 90% of lines and branches | passed (3 of 3) | release, sign-off |
 | mutants | sign-off's bars | passed; two survivors change nothing at the pins (review table rows 22 and 29) | release, sign-off |
@@ -82,7 +88,7 @@ doc/design_review.rst, doc/integration.rst); the RTL of every unit at full size;
 nine faults caught by `make -C model faults`); the testbench with twelve runs, coverage and mutants in CI, with the
 tracker's wait bound taken from the Interface document; the constraints of both modes; the flow from synthesis to GDS
 with the ECO stage on the routed block; the hand-off views with a read-back of every view (`make views-readback`,
-failing demonstration `make views-readback-fails`); the hand-off record (`make handoff-record`); the project's own
+failing demonstration `make views-readback-fails`), whose SPEF step fails on the release; the hand-off record (`make handoff-record`); the project's own
 checks (scan flush through all 16 chains, four-state reset check, SLVT share, floorplan and scan targets, the static
 drop set-up, no withdrawn memory in the synthesized and the final netlist), each seen to fail on a bad input. Hold,
 capacitance, DRC, LVS, equivalence, gate simulation, power and the grid pass in the release run.
@@ -93,8 +99,10 @@ Open (details in signoff/pending, runs/release.rst, runs/run7.rst and doc/design
   the routing and bought little (run5, review row 32). A parallel-prefix ranking of free entries is proven equal to
   the released tracker on branch tracker-rank; at global route it repairs to the same margin as the released RTL
   (runs/run8.rst), and it has not been routed.
-- port registers against the mean clock arrival: 66.9 ps at SS on the flow's extraction of the release. The route stage's late-branch moves on main (run7) bring
+- port registers against the mean clock arrival: 66.9 ps at SS, 33 of 2,266 over. The route stage's late-branch moves on main (run7) bring
   every port register within 45.8 ps at SS on the flow's extraction; they are not in 1.0.
+- the views' read-back fails the SPEF of every corner: 1,579 drivers of the clock tree's `clkload` cells are
+  unannotated, cause not found.
 - three slew pins at SS in the tracker, left by the ECO stage's whole reroute.
 - the ECO stage routes every net again, the clock's too, since the installed detailed router cannot route only the
   changed nets of a reloaded routed database; the repair's estimates then hold only until the extraction after it.
@@ -114,7 +122,8 @@ main carries three changes that are not in 1.0, none of them yet through a sign-
   the clock gates (flow/clock_branches.tcl). run7, the first run with it, reached -55.26 ps at SS after detailed
   route and before any ECO, with every port register within 45.8 ps of the mean at SS (runs/run7.rst).
 - The ECO repair removes no buffer. On run7's routed block, buffer removal merged global routes loaded from guides
-  that did not end at the buffer's pins and stopped the repair (GRT-0703). run7's ECO runs again with the fix.
+  that did not end at the buffer's pins and stopped the repair (GRT-0703). run7's ECO ran again with the fix; its repair ended (170 swaps, 1,736 cells added or resized) and its whole
+  reroute had not ended when this was written.
 - Branch tracker-rank holds the tracker with a parallel-prefix ranking of free entries, proven equal to main's
   (runs/run8.rst). It is not merged, because at global route it repaired to the same margin as main's RTL.
 
@@ -152,7 +161,7 @@ four-state reset check and the SLVT share, each with a bad-input run. One synthe
 Each step's time, with its start and end, goes to build/ci/times.txt. In clean clones on this 15-core machine the
 whole CI took 915 s (commit cdfdb30), 1,094 s (commit 1681feb) and 864 s (commit d30241c), with 13 steps
 passed; a clean clone of ddb038c took 1,252 s (13 passed) on six cores while two flow runs held the other nine, and
-one of 0f1dc0a took 1,184 s (13 passed) on seven cores beside a global route. The critical path is
+one of main at 0f1dc0a took 1,184 s (13 passed) on seven cores beside a global route. The critical path is
 synthesis (303 to 347 s), floorplan, grid and scan (267 s), global placement (to 767 to 876 s from the start) and the
 early sign-off run (148 to 218 s); the function step (580 s) and the scan flushes run beside it.
 
