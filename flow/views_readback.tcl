@@ -361,6 +361,7 @@ foreach net [get_nets *] {
 }
 set missing {}
 set listed 0
+set netless 0
 set inside 0
 foreach line [split $annotation \n] {
   if {[regexp {^Found \d+ unannotated drivers} $line]} {
@@ -369,16 +370,24 @@ foreach line [split $annotation \n] {
     set inside 0
   } elseif {$inside && [string trim $line] ne ""} {
     incr listed
-    if {![dict exists $unloaded [string map {\\ {}} [string trim $line]]]} {
-      lappend missing [string trim $line]
+    set name [string map {\\ {}} [string trim $line]]
+    if {[dict exists $unloaded $name]} continue
+    # an output left without any net (the clock tree's dummy loads, clkload*, drive nothing) has no wire either
+    # (OpenSTA gives NULL as the net of such a pin)
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [get_property $pin direction] eq "output"
+        && [get_nets -quiet -of_objects $pin] in {{} NULL}} {
+      incr netless
+      continue
     }
+    lappend missing [string trim $line]
   }
 }
 set unloaded_count [expr {$listed - [llength $missing]}]
 set channel [open [file join $work_dir unannotated_$corner.txt] w]
 puts $channel $annotation
 close $channel
-puts "SPEF $corner: [llength [get_nets *]] nets, $unannotated drivers unannotated ($unloaded_count without a load), $partial partially"
+puts "SPEF $corner: [llength [get_nets *]] nets, $unannotated drivers unannotated ($unloaded_count without a load, $netless of them outputs without a net), $partial partially"
 if {[llength $missing] || $partial || $listed != $unannotated} {
   fail "SPEF $corner: [llength $missing] drivers with loads unannotated ([join [lrange $missing 0 4] {, }]),\
     $partial partially annotated"
