@@ -1,7 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source [file join $project_root flow timing.tcl]
 
-read_db [file join $build_dir 9_eco.odb]
+read_db [file join $build_dir 9_swap.odb]
 source [file join $platform_dir setRC.tcl]
 
 # plain fill in every gap of the rows; decap cells after routing could break spacing to the wires
@@ -10,7 +10,6 @@ global_connect
 check_placement -verbose -report_file_name [file join $report_dir final_check_placement.rpt]
 check_supply_pins
 
-write_db [file join $build_dir final.odb]
 write_def [file join $build_dir final.def]
 write_verilog -remove_cells {FILLER* TAPCELL*} [file join $build_dir final.v]
 
@@ -55,3 +54,6 @@ foreach net {VDD VSS} {
   analyze_power_grid -net $net -corner ss -error_file [file join $report_dir final_ir_$net.rpt]
 }
 puts [exec head -8 $timing]
+# the database last: a stage stopped before this line leaves no final.odb, so make runs it again (the flow's own
+# rule also removes the target before the stage starts)
+write_db [file join $build_dir final.odb]

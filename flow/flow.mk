@@ -33,7 +33,7 @@ $(FLOW_BUILD)/settings.txt: flow-force
 flow-force:
 
 flow_openroad = FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
-flow_run = mkdir -p $(FLOW_BUILD)/logs; \
+flow_run = mkdir -p $(FLOW_BUILD)/logs; rm -f $@; \
   start=$$(date +%s); \
   $(flow_openroad) flow/$(1).tcl > $(FLOW_BUILD)/logs/$(2).log 2>&1 || \
     { rm -f $@; grep -E 'ERROR|Error' $(FLOW_BUILD)/logs/$(2).log | tail -20; echo "$(2) failed, see $(FLOW_BUILD)/logs/$(2).log"; exit 1; }; \
