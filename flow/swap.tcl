@@ -107,33 +107,46 @@ proc show {title values} {
     $title $wns $tns $hold $port_ss $port_ff]
 }
 
-# a path's pins run from the clock source through the launch clock tree to the endpoint; the data part starts at the
-# first register or memory
+# A path's pins include its launch clock path (the first version of this stage swapped 16 clock buffers in its data
+# rounds), so the data cells are told apart from the clock tree by their output net: a cell that drives a clock net
+# is a clock buffer or gate and is left to the clock trials below.
 proc is_register {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match SDF* $master] || [string match DFF* $master] || [string match fakeram* $master]}]
 }
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 proc path_insts {path_end {part data}} {
-  set clock {}
+  set capture [[sta::sta_to_db_pin [get_property $path_end endpoint]] getInst]
   set data {}
-  set launch ""
+  set registers {}
   foreach pin [[$path_end path] pins] {
     set db_pin [sta::sta_to_db_pin $pin]
     if {$db_pin eq "NULL"} continue
     set inst [$db_pin getInst]
-    if {$launch eq "" && [is_register $inst]} {
-      set launch $db_pin
+    if {[is_register $inst]} {
+      lappend registers $inst
     }
-    if {$launch eq ""} {
-      lappend clock $inst
-    } else {
+    if {![drives_clock $inst]} {
       lappend data $inst
     }
   }
   if {$part eq "launch"} {
-    return $launch
+    # the register that launches the path; a register that feeds itself is its own launch
+    foreach inst $registers {
+      if {$inst ne $capture} {
+        return $inst
+      }
+    }
+    return [expr {[llength $registers] ? $capture : ""}]
   }
-  return [set $part]
+  return [lsort -unique $data]
 }
 proc failing_setup {margin} {
   return [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 1 \
@@ -255,7 +268,7 @@ proc clock_pass {pass} {
     foreach path_end [failing_setup $setup_margin] {
       set launch [path_insts $path_end launch]
       if {$launch eq ""} continue
-      set clock_pin [[$launch getInst] findITerm CLK]
+      set clock_pin [$launch findITerm CLK]
       if {$clock_pin eq "NULL"} continue
       foreach inst [clock_chain $clock_pin] {
         lappend candidates $inst
