@@ -5,7 +5,7 @@ $(FLOW_BUILD)/6_cts.odb: $(call flow_inputs,$(FLOW_BUILD)/5_place.odb flow/cts.t
 	@$(call flow_run,cts,6_cts)
 
 $(FLOW_BUILD)/7_groute.odb: export FLOW_ROUTE_STEP := global
-$(FLOW_BUILD)/7_groute.odb: $(call flow_inputs,$(FLOW_BUILD)/6_cts.odb flow/route.tcl flow/clock_branches.tcl $(FLOW_BACK_COMMON))
+$(FLOW_BUILD)/7_groute.odb: $(call flow_inputs,$(FLOW_BUILD)/6_cts.odb flow/route.tcl $(FLOW_BACK_COMMON))
 	@$(call flow_run,route,7_groute)
 
 $(FLOW_BUILD)/8_route.odb: export FLOW_ROUTE_STEP := detailed

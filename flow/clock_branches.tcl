@@ -1,3 +1,5 @@
+# Not in the make chain: run7 fed its late branches in the route stage and came out of the ECO stage at -183 ps of
+# setup (runs/run7.rst); the chain keeps release 1.0's route stage, and the swap stage speeds the late branch instead.
 # Late clock branches fed one level higher up the tree, chosen on global-route parasitics (runs/clock_branches.rst).
 # In run6 the trunk net of the north band also carried the wires to three memories' clock buffers, and the branch
 # over the tracker and the walker and invalidation port registers came 40 to 50 ps after the mean of every register.

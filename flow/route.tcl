@@ -36,19 +36,6 @@ if {$step eq "global"} {
   read_timing {estimate_parasitics -global_routing}
   report_timing_summary "global route, before repair" $timing w
 
-  # Late clock branches are fed one level higher up the tree on route parasitics (flow/clock_branches.tcl); in the
-  # trial on run6's tree the port registers came to 32.0 ps of the mean at SS at global route, against 53.4 ps.
-  # insert_buffer and the resizer legalize through the detailed placer, whose grid exists only once
-  # detailed_placement has run in the session (run6: SIGFPE in dpl::Opendp::pointOffMacro without it). The
-  # placement is legal already, so this moves nothing.
-  detailed_placement
-  source [file join $project_root flow clock_branches.tcl]
-  set moved [feed_late_branches ss 20.0 10.0 50 2]
-  puts "route: $moved late clock branches fed one level higher"
-  report_timing_summary "global route, late clock branches moved" $timing a
-  file delete [file join $report_dir 7_clock_branches.rpt]
-  report_clock_tree [file join $report_dir 7_clock_branches.rpt]
-
   # setup and hold at both corners with global-route parasitics, then only the changed nets again; a
   # second round repairs what the legalized and rerouted cells gave back
   foreach round {1 2} {
@@ -57,6 +44,10 @@ if {$step eq "global"} {
     # Routed clock wires delay the free tree more than the short gated branches, and in run4 a tracker entry
     # captured 68 ps ahead of its launch after extraction. The gates are balanced again on route parasitics.
     if {$round == 1} {
+      # insert_buffer legalizes the buffer it places through the detailed placer, whose grid exists only
+      # once detailed_placement has run in the session; without it run6 stopped here with SIGFPE in
+      # dpl::Opendp::pointOffMacro. The placement is legal already, so this moves nothing.
+      detailed_placement
       set added [balance_clock_gates {estimate_parasitics -global_routing} ss 10.0 2 clkdelay_route]
       puts "route: $added buffers ahead of clock gates at global route"
     }

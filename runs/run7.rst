@@ -129,3 +129,24 @@ the cause was read from the source and not traced in the run. The routes of the 
 guides that the detailed route followed, and these need not end at a buffer's pins. Run6's database had not met the
 case. The repair now runs with ``-skip_buffer_removal``
 (d12c9c0), and the second ECO run on run7 started from the same routed database.
+
+The second ECO run (d12c9c0, 8 threads) finished the repair (170 threshold-voltage swaps, 1,736 cells added or
+resized, 10 hold buffers) and wrote ``9_eco_placed.odb``; its whole reroute was stopped by the end of a session and
+ran again from that database (``make eco``, same commit for the stage's inputs): every net, the clock's too, was routed
+again to 0 router violations. Extracted after it (build/flow/reports/9_eco_timing.rpt):
+
+.. code-block:: none
+
+   == after the ECO, extracted
+   ss  setup WNS  -183.17 ps  TNS   -27555.8 ps  hold WNS     8.82 ps  TNS        0.0 ps
+   ff  setup WNS   226.91 ps  TNS        0.0 ps  hold WNS     6.17 ps  TNS        0.0 ps
+   standard cells 109365 (taps and fill aside), area 16154 um2, SLVT 13.4%
+   ss  port registers: worst offset from their clock's mean 46.6 ps
+   ff  port registers: worst offset from their clock's mean 32.6 ps
+
+Setup fell from -9.32 ps after the swaps (mixed parasitics, before the rest of the repair) to -183.17 ps. The worst path (``u_tracker/miss_q_vpn[0][4]`` to
+``u_tracker/gen_entry[14].vpn_q[30]``) carries eight hold buffers (``hold4xxxx``, inserted by hold repair in the
+route stage or in this repair), three of them in series just ahead of the endpoint, and an OR3x2 that drives 42 loads
+with a 178.5 ps slew. Hold repair put delay on setup-critical paths, and the extraction shows what the estimates hid. run7 is not carried further: the
+release database with the swap stage (runs/run9.rst) is closer on every class. The port offsets of 46.6 and 32.6 ps
+show that the route stage's branch moves hold after extraction.
