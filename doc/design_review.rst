@@ -441,3 +441,28 @@ Findings of the sign-off runs
      - The final netlist with the corrected bench passed ``+test=resets`` from two seeds and from all ones in a
        separate copy of the gate simulation. The release run's gate simulation covers every start. Open: the
        bench's single random state gives the synthesized and the final netlist different stimulus.
+   * - 36
+     - The views' read-back failed the SPEF of every corner of release 1.0 on 1,579 drivers "with loads", all of them
+       the clock tree's ``clkload`` dummy loads. Their outputs have no net, and the check counted a driver as
+       loadless only when its net had one end.
+     - low (check)
+     - The read-back counts an output without a net as a driver without a load and prints the count.
+     - runs/views_readback.rst: the release views pass all six steps, and ``make views-readback-fails`` still fails
+       on its bad inputs.
+   * - 37
+     - The first swap stage took a path's pins for its data cells. A path's pins include its launch clock path, so
+       its data rounds swapped 16 clock buffers without the clock trials' checks on hold and port registers; hold
+       at FF ended at +0.21 ps.
+     - medium (flow)
+     - Data rounds leave every cell that drives a clock net to the clock trials (cd0944b).
+     - runs/run9.rst: 2 clock buffers swapped, hold at FF +5.42 ps. Open: the hold floor guards only the swapped
+       cells' own hold paths; hold at FF fell to 3.92 ps in the first data round with nothing taken back.
+   * - 38
+     - A detailed route of a few changed nets on the routed block stopped with DRT-1231 on a micro-cache flop's scan
+       enable, a net that the stage had not touched. The error that the router returns to Tcl names only the
+       message ID; the pin is named only in the log. The ECO stage's optional route rounds (``ECO_ROUTE_ROUNDS``)
+       look for the pin in the error and so never find it.
+     - medium (flow)
+     - The fix stage reads the pin from its own log, takes up that net's wires and routes again in the same session.
+     - runs/run9.rst: two rounds, 0 router violations. Open: the ECO stage's route rounds are unchanged and off by
+       default.

@@ -278,3 +278,39 @@ run's own reports. A dash means that the stage does not give the figure.
      - -
      - -
      - 15,722 (after the tree)
+   * - run7: ECO stage, whole reroute (run7.rst)
+     - 5017fbe stages, ECO at d12c9c0 (design of 419c1b7)
+     - ECO, extracted after every net was routed again
+     - -183.17 ps
+     - -27,555.8 ps
+     - +6.17 ps
+     - -
+     - 0 (router)
+     - 16,154
+   * - run9: swap stage on the release database (run9.rst)
+     - cd0944b, on the release clone's ECO database (dc590d3)
+     - swap, on the ECO stage's extracted wires
+     - +3.36 ps
+     - 0
+     - +5.42 ps
+     - -
+     - - (no wire changed)
+     - 16,058
+   * - run9: sign-off of the swap stage's final database (run9.rst)
+     - cd0944b (stages), sign-off command at cd0944b
+     - sign-off, not ended when recorded (slack failed on a pending row with nothing under it; electrical open on 3 slew pins)
+     - +3.4 ps (sign-off)
+     - 0
+     - +5.4 ps
+     - -
+     - 0 judged (sign-off deck)
+     - 16,058
+   * - run9: fix stage (run9.rst)
+     - e1c6735, on the swap stage's database
+     - fix, extracted after routing the changed nets
+     - +3.36 ps
+     - 0
+     - +5.42 ps
+     - -
+     - 0 (router)
+     - 16,058

@@ -70,3 +70,77 @@ The final stage then filled and extracted the swapped database again (the wires 
 
 The three slew pins are on one net, ``u_tracker/_03805_``: an OR4x1 (already SLVT) at y = 172.8 um drives two loads at
 y = 68.6 um, about 100 um away, and a third near itself. No swap can strengthen it.
+
+Sign-off of the swap stage's database
+-------------------------------------
+
+``signoff run signoff/pokhara_tlb.toml -j 4 --record`` in the worktree at cd0944b, on the final stage's database of the
+swapped block, with the release's pending list (setup at SS, slew at SS and port registers). Worst slacks from its
+timing reports (build/signoff/swap/timing/func/CORNER/setup.rpt and hold.rpt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+   * - SS
+     - +3.4 ps
+     - +13.0 ps
+   * - TT
+     - +201.9 ps
+     - +13.5 ps
+   * - FF
+     - +266.6 ps
+     - +5.4 ps
+
+.. code-block:: none
+
+   FAIL  slack        36 of 37 items passed, 5287 s
+           fail pending/setup/func/SS: nothing fails under the pending row pokhara_tlb:slack:setup/func/SS: remove the row
+   OPEN  electrical   11 of 13 items passed, 5273 s
+           fail slew/func/SS: 3 pins over; worst u_tracker/_23357_/A2 0.3389 ns (at most 0.32), u_tracker/_23526_/B 0.3389 ns (at most 0.32)
+
+The run had not ended when this record was written (05:05 UTC, 2.7 hours in, beside the fix stage and the other
+sign-off run): its routing check was running, and clocks and the groups after it had not reported. The groups that
+had ended: lock, design, size, structure, equiv, lvs, coverage, placement, bench, grid, crossings, gatesim (24 of
+24), rtl, power, drc (103 of 513 windows), parasitics, macros, corners, mutants and ir (1.92% on VDD) passed; slack
+and electrical as above.
+
+The project's own checks on the same database (the make signoff list, run with the stages taken as built): static
+drop set-up 253 s, scan flush 234 s, four-state reset check, SLVT share, floorplan check, final memories and the views'
+read-back (397 s), all passed.
+
+Fix stage
+---------
+
+``flow/fix.tcl`` at e1c6735 on the swap stage's database, seven threads, the log at the stage's own path:
+
+.. code-block:: none
+
+   fix: 3 pins over the slew limit at SS: u_tracker/_23357_/A2, u_tracker/_23526_/B, u_tracker/_28498_/C
+   fix: u_tracker/_23355_ OR4x1_ASAP7_75t_SL -> OR4x2_ASAP7_75t_SL, worst load slew 338.9 -> 193.3 ps
+   fix: wires of 5 nets taken up: u_tracker/_03798_, u_tracker/_03800_, u_tracker/_03802_, u_tracker/_03804_, u_tracker/_03805_
+   [ERROR DRT-1231] Pin gen_port\[0\].u_port/u_micro_cache/gen_entry\[3\].ppn_q\[3\]$_DFF_P_/SE does not have access point
+   fix: round 1, no access point for gen_port\[0\].u_port/u_micro_cache/gen_entry\[3\].ppn_q\[3\]$_DFF_P_/SE; wires of net36046 taken up as well
+   fix: detailed route 3927 s in 2 rounds, router violations 0
+   == after the fixes, extracted
+   ss  setup WNS     3.36 ps  TNS        0.0 ps  hold WNS    13.05 ps  TNS        0.0 ps
+   ff  setup WNS   265.39 ps  TNS        0.0 ps  hold WNS     5.42 ps  TNS        0.0 ps
+   fix: pins over the slew limit at SS after the fixes: 0 ()
+
+The first attempt (e1c6735's parent, 8988bd3) stopped on the same DRT-1231, since the router's error names only its
+ID; the stage now reads the pin from its log. The router went over the whole block in both rounds (about 3,900 s on
+seven threads) while routing only the changed nets and the scan-enable net: no other net's violations appeared. The
+final stage then gave setup +3.36 ps and hold +5.42 ps at FF again, port offsets unchanged, and a drop of 1.99% on VDD and 2.15% on VSS at SS
+in the flow's own analysis (not the sign-off figure).
+
+Sign-off of the fix stage's database
+------------------------------------
+
+``signoff run signoff/pokhara_tlb.toml -j 8 --record`` in a worktree at ed3dcd3 (empty pending list), on the final
+stage's database of the fixed block. It had not ended when this record was written: lock, size, structure, design,
+equiv, bench, placement, coverage, grid, crossings, lvs, macros, gatesim (24 of 24), rtl, drc and mutants had passed,
+and timing, electrical, clocks, power, ir and the rest were still running. The project's own checks on the same
+database passed 7 of 7: static drop set-up 244 s, scan flush 253 s, four-state reset check, SLVT share, floorplan
+check 70 s, final memories and the views' read-back 449 s (views built from this database in 1,334 s).

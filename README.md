@@ -17,6 +17,40 @@ the crossbars (yellow) in the south band, the tracker (magenta) and the invalida
 north band, and the two bus stages (dark green) in the west and east columns. The tracker also reaches down the
 channel west of the middle macros to the crossbars.
 
+## Since 1.0: run9
+
+run9 closes the release database's setup and port-register misses without moving a cell: two new stages follow the
+ECO stage (runs/run9.rst). The swap stage (flow/swap.tcl) swaps LVT cells to their SLVT twins in place, first on the
+setup paths within 5 ps of failing and then, one trial at a time against setup, hold and the port registers' offset
+from the mean, the clock buffers that launch those paths; it kept 250 data-path cells and two clock buffers of the
+free register tree. The fix stage (flow/fix.tcl) gives the one net over the slew limit a stronger driver (OR4x1 to
+OR4x2) and routes only that cell's nets again, in the same session.
+
+Both stages ran on the release clone's ECO database (make signoff at dc590d3, design of 419c1b7), by hand from
+worktrees of main with the stages' own commands, since the release clone's earlier stages were not rebuilt on main.
+They are not the result of `make signoff` from a clean checkout. main's chain is now release 1.0's stages with the swap
+and fix stages after them: run7's route-stage branch moves left setup at -183 ps after its ECO stage (runs/run7.rst),
+and main returned to release 1.0's route and ECO stages at 55deb1c.
+
+- Sign-off of the swap stage's final database (stages at cd0944b): setup met at every corner (+3.4 ps at SS), hold met
+  (+13.0 ps at SS, +13.5 ps at TT, +5.4 ps at FF), and the slack group failed only because the pending row for setup
+  had nothing left under it. The electrical group stayed open on the three slew pins that the fix stage then
+  repaired.
+  The run had not ended when this was written (05:05 UTC, 2.7 hours in): routing, clocks and the groups after them
+  were still running. Of the 22 groups that had ended, 20 passed (lock, design, size, structure, equiv, lvs,
+  coverage, placement, bench, grid, crossings, gate simulation 24 of 24, rtl, power, drc, parasitics, macros,
+  corners, mutants, ir at 1.92%).
+- Sign-off of the fix stage's final database (fix stage at e1c6735, sign-off at ed3dcd3 with an empty pending list):
+  still running when this was written. Lock, size, structure, design, equiv, bench, placement, coverage, grid,
+  crossings, lvs, macros, gate simulation (24 of 24), rtl, drc and mutants had passed; timing, electrical, clocks and
+  the rest had not ended. The project's own checks on its database passed 7 of 7 (static drop set-up, scan flush,
+  four-state reset check, SLVT share, floorplan check, final memories, views' read-back).
+
+**The block is not signed off:** no sign-off run of run9 had ended when this was written, and neither database was
+built by `make signoff` from a clean checkout. On the flow's extraction, which matched the sign-off figures of the
+release database to 0.1 ps, the fix stage's database meets setup (+3.36 ps at SS), hold (+5.42 ps at FF), slew (no
+pin over) and the port registers (57.8 ps at SS, 54.0 ps at FF, against 62.5).
+
 ## Release 1.0
 
 Release 1.0 (tag `v1.0`) is **not signed off**. It is the RTL of commit 419c1b7 with the flow of branch release-1.0,
@@ -34,7 +68,7 @@ run, and runs/handoff.rst shows the final netlist's memories and the bench's hit
 | open item | release run | cause |
 |---|---|---|
 | setup at SS | -28.9 ps, 93 of 32,815 endpoints, 1.245 ns in all | the tracker's allocation, from a lane's miss page through the compare with all 16 entries, the no-match tree, the free-entry choice and the lane order into a new entry's page registers, in one cycle; every cell on the worst path is already SLVT, and the launch on the miss registers' branch (514.8 ps) comes 60 ps after the capture behind the entry gate (454.4 ps) |
-| hand-off views read back | every view read by a tool that uses it | abstract, Liberty of three corners, netlist and GDS passed; SPEF of each corner failed: 1,579 `clkload` drivers unannotated | the extraction or the read-back's netlist and the tree's dummy-load cells; not yet found |
+| hand-off views read back | every view read by a tool that uses it | abstract, Liberty of three corners, netlist and GDS passed; SPEF of each corner failed: 1,579 `clkload` drivers unannotated | the check counted outputs without a net as drivers with loads; fixed after 1.0, and the release views pass (runs/views_readback.rst) |
 | signal slew at SS | 3 pins over 320 ps, worst 338.9 ps at `u_tracker/_23357_/A2` | tracker nets sized on placement estimates in the ECO repair, then routed again with every other net |
 | port registers against the mean clock arrival at SS | 66.9 ps against 62.5 ps, 33 of 2,266 over (`u_inval/inval_kind[1]` at 506.9 ps, mean 440 ps); met at TT and FF | the north clock branch of the walker and invalidation port registers is one level deeper than the mean |
 
@@ -47,35 +81,38 @@ not been found (runs/release.rst).
 
 ## Targets and results
 
-Figures come from the release run unless another run is named; runs/README.rst lists every run with its commit.
+Figures come from run9's sign-off runs unless another run is named (runs/run9.rst): "run9 swap" is the sign-off run
+of the swap stage's database (cd0944b) and "run9 fix" that of the fix stage's (ed3dcd3). runs/README.rst lists every
+run with its commit.
 Paths through the macros rest on the memory's typical-only view with a 10% derate, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock at SS with OCV and 38 ps uncertainty | 1.25 ns, setup met | -28.9 ps, 93 endpoints, TNS 1,245 ps (tracker allocation) | release, sign-off |
-| | | -55.26 ps (TNS 1,686.8 ps) after detailed route, before any ECO, with the late clock branches moved | run7, route stage |
-| hold at every corner | met | +18.8 ps at SS, +13.5 ps at TT, +7.1 ps at FF | release, sign-off |
-| signal slew | at most 320 ps | 3 pins over at SS (worst 338.9 ps), none at TT and FF | release, sign-off |
-| signal capacitance | within Liberty's limits | passed | release, sign-off |
-| port registers against the mean clock arrival | within 30 ps (plan), 62.5 ps (sign-off) | 66.9 ps at SS, 33 of 2,266 over (north registers late); met at TT and FF | release, sign-off |
-| | | 45.8 ps at SS, 32.5 ps at FF after detailed route (flow extraction), with the late branches moved | run7, route stage |
+| fabric clock at SS with OCV and 38 ps uncertainty | 1.25 ns, setup met | +3.4 ps at SS, +201.9 ps at TT, +266.6 ps at FF | run9 swap, sign-off |
+| | | -28.9 ps, 93 endpoints, TNS 1,245 ps (tracker allocation), before the swap stage | release, sign-off |
+| hold at every corner | met | +13.0 ps at SS, +13.5 ps at TT, +5.4 ps at FF | run9 swap, sign-off |
+| signal slew | at most 320 ps | no pin over at SS on the flow's extraction; the sign-off run had not judged it | run9, fix stage |
+| | | 3 pins over at SS (worst 338.9 ps), none at TT and FF, before the fix stage | run9 swap, sign-off |
+| signal capacitance | within Liberty's limits | passed | run9 swap, sign-off |
+| port registers against the mean clock arrival | within 30 ps (plan), 62.5 ps (sign-off) | 57.8 ps at SS, 54.0 ps at FF on the flow's extraction; no sign-off run of run9 had judged it | run9, final stage |
+| | | 66.9 ps at SS, 33 of 2,266 over (north registers late), before the swap stage | release, sign-off |
 | clock-pin slew at TT | at most 60 ps | passed | release, sign-off |
-| static IR drop at TT, bumps 50 um apart | at most 3% per rail | 1.92% (13.4 mV), passed | release, sign-off |
+| static IR drop at TT, bumps 50 um apart | at most 3% per rail | 1.92% (13.4 mV), passed | run9 swap, sign-off |
 | power at TT with the workload's activity | - | 70.7 mW (42.5 mW of it the macros, 8.6 mW the clock, 1.4 mW leakage) | release, sign-off |
-| DRC and LVS | kit deck, no class beyond a stock block's | LVS passed; DRC passed on 103 of 513 windows | release, sign-off |
-| final netlist against the RTL | sign-off rtl and equiv | both passed (rtl: 1,213 of 49,127 compare points rest on 20,000 random cycles) | release, sign-off |
-| gate simulation | every bench run on both netlists | 24 of 24 passed | release, sign-off |
+| DRC and LVS | kit deck, no class beyond a stock block's | LVS passed; DRC passed on 103 of 513 windows | run9 swap, sign-off |
+| final netlist against the RTL | sign-off rtl and equiv | both passed (rtl: 1,213 of 49,127 compare points rest on 20,000 random cycles) | run9 swap, sign-off |
+| gate simulation | every bench run on both netlists | 24 of 24 passed | run9 swap and run9 fix, sign-off |
 | micro-cache hit latency | at most 3 cycles | 3 | release, bench |
 | shared-cache hit latency | at most 7 cycles | 7 | release, bench |
 | micro lookups a cycle | 8 | 8.000 | bench `+test=workload` |
 | shared lookups a cycle | 4 | 4.000 (3.355 on random pages) | bench `+test=workload` |
-| SLVT share | at most 25% of cells | 13.7% | release, ECO stage |
+| SLVT share | at most 25% of cells | 13.9% | run9, swap stage |
 | outline and utilization | about 1.4:1 at 52% | core 257.90 x 184.14 um (1.401:1), 51.9% at the floorplan | release, floorplan |
 | die area (locked goal) | at most 49,900 um2 | 49,419 um2 (262.224 x 188.460 um) | release, floorplan |
 | signal layers | M1 to M7 for signals, M8 and M9 for power | no signal wire on M8 or M9 (sign-off wire lengths by layer) | release, sign-off |
 | planned size | about 47,000 placed instances | 93,769 cells placed before the tree, 108,067 after the ECO; taps and fill aside | release |
-| coverage | 90% of lines and branches | passed (3 of 3) | release, sign-off |
-| mutants | sign-off's bars | passed; two survivors change nothing at the pins (review table rows 22 and 29) | release, sign-off |
+| coverage | 90% of lines and branches | passed (3 of 3) | run9 swap, sign-off |
+| mutants | sign-off's bars | passed; two survivors change nothing at the pins (review table rows 22 and 29) | run9 swap, sign-off |
 
 The synthesized netlist is about twice the planned size even with the smallest micro-cache (four entries), with
 the function neither cut nor padded (doc/plan.rst, First synthesis). The sign-off command's size check allows 1.5
@@ -87,45 +124,45 @@ Closed: the specification (doc/plan.rst, doc/interface.rst with the outcome of e
 doc/design_review.rst, doc/integration.rst); the RTL of every unit at full size; the protocol models (`make model`,
 nine faults caught by `make -C model faults`); the testbench with twelve runs, coverage and mutants in CI, with the
 tracker's wait bound taken from the Interface document; the constraints of both modes; the flow from synthesis to GDS
-with the ECO stage on the routed block; the hand-off views with a read-back of every view (`make views-readback`,
-failing demonstration `make views-readback-fails`), whose SPEF step fails on the release; the hand-off record (`make handoff-record`); the project's own
-checks (scan flush through all 16 chains, four-state reset check, SLVT share, floorplan and scan targets, the static
-drop set-up, no withdrawn memory in the synthesized and the final netlist), each seen to fail on a bad input. Hold,
-capacitance, DRC, LVS, equivalence, gate simulation, power and the grid pass in the release run.
+with the ECO, swap and fix stages on the routed block; the hand-off views with a read-back of every view (`make
+views-readback`, failing demonstration `make views-readback-fails`), which now passes on the release's views and on
+run9's (review table row 36); the hand-off record (`make handoff-record`); the project's own checks (scan flush
+through all 16 chains, four-state reset check, SLVT share, floorplan and scan targets, the static drop set-up, no
+withdrawn memory in the synthesized and the final netlist), each seen to fail on a bad input, and all passing on
+run9's swap database. Setup, hold, capacitance, DRC, LVS, equivalence, gate simulation, power and the grid pass in
+run9 swap's sign-off run.
 
-Open (details in signoff/pending, runs/release.rst, runs/run7.rst and doc/design_review.rst):
+Open (details in signoff/pending, runs/run9.rst, runs/run7.rst and doc/design_review.rst):
 
-- setup at SS, -28.9 ps: the tracker's allocation path is still in one cycle. Moving the compare a cycle ahead cost
-  the routing and bought little (run5, review row 32). A parallel-prefix ranking of free entries is proven equal to
-  the released tracker on branch tracker-rank; at global route it repairs to the same margin as the released RTL
-  (runs/run8.rst), and it has not been routed.
-- port registers against the mean clock arrival: 66.9 ps at SS, 33 of 2,266 over. The route stage's late-branch moves on main (run7) bring
-  every port register within 45.8 ps at SS on the flow's extraction; they are not in 1.0.
-- the views' read-back fails the SPEF of every corner: 1,579 drivers of the clock tree's `clkload` cells are
-  unannotated, cause not found.
-- three slew pins at SS in the tracker, left by the ECO stage's whole reroute.
-- the ECO stage routes every net again, the clock's too, since the installed detailed router cannot route only the
-  changed nets of a reloaded routed database; the repair's estimates then hold only until the extraction after it.
-- the final stage of the release clone was stopped by the end of a session after it had written the database, DEF,
-  netlist, GDS and SPEF, during its closing timing report and the flow's own drop analysis. make took its outputs as
-  current when it resumed, so the release has no flow-side final timing report or drop analysis; the sign-off run's
-  timing and drop analysis stand for them. A stage that is stopped after it writes its database is taken as done.
+- sign-off: no sign-off run of run9 had ended when this was written (see Since 1.0). The pending list is empty,
+  because nothing is known to fail on the fix stage's database; the swap stage's run left three slew pins, which the
+  fix stage repaired on the flow's extraction.
+- run9 was not built by `make signoff` from a clean checkout: its swap and fix stages ran by hand on the release
+  clone's ECO database. main's chain gives the same stages in the same order, but a clean-checkout run takes about
+  nine hours and has not been made; the fix stage's router ran on seven threads there, against the eight of make.
+- the swap stage's hold floor guards only the swapped cells' own hold paths (review table row 37); hold at FF is
+  +5.4 ps in run9.
+- the ECO stage routes every net again, the clock's too; its optional route rounds for the changed nets alone look
+  for the unreachable pin in the router's error, which names only DRT-1231 (review table row 38).
+- the tracker's allocation path is still one cycle, and run9 meets it by 3.4 ps at SS with SLVT cells and two faster
+  clock buffers; the parallel-prefix ranking of branch tracker-rank (runs/run8.rst) is not merged or routed.
 - the bench draws every process's stimulus from one random state, so the synthesized and the final netlist get
   different stimulus in gate simulation (review table row 35).
 - the record rule of review row 31 is not in the pipeline model, which has no micro-caches.
+- doc/integration.rst gives release 1.0's clock insertion and views; run9's views were built and read back, but the
+  document was not updated from them.
 
 ## After 1.0
 
-main carries three changes that are not in 1.0, none of them yet through a sign-off run:
-
-- The route stage feeds late clock branches one level higher up the tree on global-route parasitics, then balances
-  the clock gates (flow/clock_branches.tcl). run7, the first run with it, reached -55.26 ps at SS after detailed
-  route and before any ECO, with every port register within 45.8 ps of the mean at SS (runs/run7.rst).
-- The ECO repair removes no buffer. On run7's routed block, buffer removal merged global routes loaded from guides
-  that did not end at the buffer's pins and stopped the repair (GRT-0703). run7's ECO ran again with the fix; its repair ended (170 swaps, 1,736 cells added or resized) and its whole
-  reroute had not ended when this was written.
+- Views read-back: an output without a net (the clock tree's `clkload` cells) counts as a driver without a load
+  (runs/views_readback.rst).
+- The swap and fix stages follow the ECO stage (flow/swap.tcl, flow/fix.tcl; runs/run9.rst). The final stage writes
+  its database last, and a stage's target is removed before the stage runs, so a stage stopped part way is run again.
+- run7 (route-stage branch moves, ECO without buffer removal) came out of its ECO stage at -183.17 ps of setup, with
+  hold buffers on the allocation path (runs/run7.rst). main's route and ECO stages are release 1.0's again (55deb1c);
+  flow/clock_branches.tcl stays in the repository outside the chain.
 - Branch tracker-rank holds the tracker with a parallel-prefix ranking of free entries, proven equal to main's
-  (runs/run8.rst). It is not merged, because at global route it repaired to the same margin as main's RTL.
+  (runs/run8.rst). It is not merged.
 
 ## Layout of the repository
 
@@ -161,12 +198,15 @@ four-state reset check and the SLVT share, each with a bad-input run. One synthe
 Each step's time, with its start and end, goes to build/ci/times.txt. In clean clones on this 15-core machine the
 whole CI took 915 s (commit cdfdb30), 1,094 s (commit 1681feb) and 864 s (commit d30241c), with 13 steps
 passed; a clean clone of ddb038c took 1,252 s (13 passed) on six cores while two flow runs held the other nine, and
-one of main at 0f1dc0a took 1,184 s (13 passed) on seven cores beside a global route. The critical path is
+one of main at 0f1dc0a took 1,184 s (13 passed) on seven cores beside a global route, and one of e1c6735 took
+1,391 s (13 passed) on four cores beside two sign-off runs and the fix stage. The critical path is
 synthesis (303 to 347 s), floorplan, grid and scan (267 s), global placement (to 767 to 876 s from the start) and the
 early sign-off run (148 to 218 s); the function step (580 s) and the scan flushes run beside it.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the views, runs the sign-off command and the
 project's own checks, and writes the time of each stage to build/signoff/times.txt (about eight to nine hours on 8
-threads, summed from run6's and the release clone's stage times, with the ECO stage's whole reroute).
+threads, summed from run6's and the release clone's stage times, with the ECO stage's whole reroute, and about 1.5
+more for the swap and fix stages, from run9's times: swap about 35 minutes on four threads, fix 3,927 s of detailed
+routing on seven).
 Other targets: `make bench`, `make model`, `make place`, `make views`, `make views-readback`, `make handoff-record`,
 `make pictures`, `make unit-picture`, `make function`.
