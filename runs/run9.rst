@@ -74,7 +74,7 @@ y = 68.6 um, about 100 um away, and a third near itself. No swap can strengthen 
 Sign-off of the swap stage's database
 -------------------------------------
 
-``signoff run signoff/pokhara_tlb.toml -j 4 --record`` in the worktree at cd0944b, on the final stage's database of the
+Worst paths of every mode and corner: runs/run9_paths.txt (scripts/worst_paths.py). ``signoff run signoff/pokhara_tlb.toml -j 4 --record`` in the worktree at cd0944b, on the final stage's database of the
 swapped block, with the release's pending list (setup at SS, slew at SS and port registers). Worst slacks from its
 timing reports (build/signoff/swap/timing/func/CORNER/setup.rpt and hold.rpt):
 
