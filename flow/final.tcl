@@ -10,6 +10,11 @@ global_connect
 check_placement -verbose -report_file_name [file join $report_dir final_check_placement.rpt]
 check_supply_pins
 
+# The database is written before the extraction, which drops the router's patches from the wires (the sign-off
+# routing check of run9's swap database found 26,236 Min_Area markers on M2 and corner-spacing markers in a database
+# written after it), under a temporary name that becomes final.odb only at the end, so that a stage stopped part way
+# leaves no final.odb.
+write_db [file join $build_dir final.odb.part]
 write_def [file join $build_dir final.def]
 write_verilog -remove_cells {FILLER* TAPCELL*} [file join $build_dir final.v]
 
@@ -56,4 +61,4 @@ foreach net {VDD VSS} {
 puts [exec head -8 $timing]
 # the database last: a stage stopped before this line leaves no final.odb, so make runs it again (the flow's own
 # rule also removes the target before the stage starts)
-write_db [file join $build_dir final.odb]
+file rename -force [file join $build_dir final.odb.part] [file join $build_dir final.odb]
