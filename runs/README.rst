@@ -298,7 +298,7 @@ run's own reports. A dash means that the stage does not give the figure.
      - 16,058
    * - run9: sign-off of the swap stage's final database (run9.rst)
      - cd0944b (stages), sign-off command at cd0944b
-     - sign-off, not ended when recorded (slack failed on a pending row with nothing under it; electrical open on 3 slew pins)
+     - sign-off FAIL (routing: patches dropped from the database; clocks, sdc, constrained, exceptions: audit time-out; slack: stale pending row; electrical open: 3 slew pins)
      - +3.4 ps (sign-off)
      - 0
      - +5.4 ps

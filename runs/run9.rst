@@ -101,12 +101,31 @@ timing reports (build/signoff/swap/timing/func/CORNER/setup.rpt and hold.rpt):
    OPEN  electrical   11 of 13 items passed, 5273 s
            fail slew/func/SS: 3 pins over; worst u_tracker/_23357_/A2 0.3389 ns (at most 0.32), u_tracker/_23526_/B 0.3389 ns (at most 0.32)
 
-The run had not ended when this record was written (05:05 UTC, 2.7 hours in, beside the fix stage and the other
-sign-off run): its routing check was running, and clocks and the groups after it had not reported. The groups that
-had ended: lock, design, size, structure, equiv, lvs, coverage, placement, bench, grid, crossings, gatesim (24 of
-24), rtl, power, drc (103 of 513 windows), parasitics, macros, corners, mutants and ir (1.92% on VDD) passed; slack
-and electrical as above.
+The run ended after 13,770 s with **SIGNOFF FAIL**: 21 groups passed; failed: routing, slack, clocks, sdc,
+constrained, exceptions; open: electrical.
 
+.. code-block:: none
+
+   ERROR clocks       0 of 1 items passed, 12576 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see build/signoff/swap/timing/func/SS/audit.log
+   FAIL  routing      5 of 21 items passed, 13770 s
+           fail rules/Min_Area/M2: 26236 in build/signoff/swap/routing/violations.txt: ack_rdata[14] at 185.949 179.235 um, ...
+           fail rules/Corner_Spacing/M3: 12081 in build/signoff/swap/routing/violations.txt: ...
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   SIGNOFF FAIL pokhara_tlb (not signed off): 21 passed; failed: routing, slack, clocks, sdc, constrained, exceptions; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- routing: the swap commit (d57f7db) moved the final stage's ``write_db`` to the end of the stage, after
+  ``extract_parasitics``, so that a stopped stage would leave no database. The extraction drops the router's patches
+  from the wires, and the database lost them (398 MB against 436 MB for the release's). The DEF and the GDS are
+  written before the extraction and keep them. 39a1a77 writes the database before the extraction under a temporary
+  name and renames it at the end.
+- clocks, sdc, constrained and exceptions: the single-threaded timing audit at func/SS did not end within the
+  command's 60 minutes, on a machine that also ran the fix stage and the other sign-off run. This is a time-out, not
+  a judgement; the same audit ended within the time on the release database.
+- slack: only the stale pending row. electrical: the three slew pins, pending.
+
+Passed: lock, design, size, structure, equiv, lvs, coverage, placement, bench, grid, crossings, gatesim (24 of
+24), rtl, power, drc (103 of 513 windows), parasitics, macros, corners, mutants, ir (1.92% on VDD) and goals.
 The project's own checks on the same database (the make signoff list, run with the stages taken as built): static
 drop set-up 253 s, scan flush 234 s, four-state reset check, SLVT share, floorplan check, final memories and the views'
 read-back (397 s), all passed.

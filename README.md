@@ -36,14 +36,20 @@ and main returned to release 1.0's route and ECO stages at 55deb1c.
   (+13.0 ps at SS, +13.5 ps at TT, +5.4 ps at FF), and the slack group failed only because the pending row for setup
   had nothing left under it. The electrical group stayed open on the three slew pins that the fix stage then
   repaired.
-  The run had not ended when this was written (05:05 UTC, 2.7 hours in): routing, clocks and the groups after them
-  were still running. Of the 22 groups that had ended, 20 passed (lock, design, size, structure, equiv, lvs,
-  coverage, placement, bench, grid, crossings, gate simulation 24 of 24, rtl, power, drc, parasitics, macros,
-  corners, mutants, ir at 1.92%).
+  The run ended with **SIGNOFF FAIL** (21 passed; failed: routing, slack, clocks, sdc, constrained, exceptions; open:
+  electrical). Routing failed on 51,073 markers (26,236 Min_Area on M2 among them): the swap commit had moved the
+  final stage's database write after the extraction, which drops the router's patches; 39a1a77 writes it before the
+  extraction again. Clocks, sdc, constrained and exceptions are a time-out of the single-threaded timing audit (60
+  minutes) on the loaded machine, not a judgement. Passed: lock, design, size, structure, equiv, lvs, coverage,
+  placement, bench, grid, crossings, gate simulation 24 of 24, rtl, power, drc, parasitics, macros, corners, mutants,
+  ir at 1.92% and goals.
 - Sign-off of the fix stage's final database (fix stage at e1c6735, sign-off at ed3dcd3 with an empty pending list):
-  still running when this was written. Lock, size, structure, design, equiv, bench, placement, coverage, grid,
-  crossings, lvs, macros, gate simulation (24 of 24), rtl, drc and mutants had passed; timing, electrical, clocks and
-  the rest had not ended. The project's own checks on its database passed 7 of 7 (static drop set-up, scan flush,
+  its database was written by the same final stage, after the extraction, so its routing check meets the same
+  missing patches; a routing-only run on the database that 39a1a77's final stage wrote was running. The run was
+  still going when this was written. Lock, size, structure, design, equiv, bench, placement, coverage, grid,
+  crossings, lvs, macros, gate simulation (24 of 24), rtl, drc, mutants, power, ir, parasitics, corners, electrical
+  (13 of 13: no slew pin) and slack (36 of 36) had passed; clocks, sdc, constrained, exceptions and routing had not
+  ended. The project's own checks on its database passed 7 of 7 (static drop set-up, scan flush,
   four-state reset check, SLVT share, floorplan check, final memories, views' read-back).
 
 **The block is not signed off:** no sign-off run of run9 had ended when this was written, and neither database was
