@@ -163,3 +163,19 @@ equiv, bench, placement, coverage, grid, crossings, lvs, macros, gatesim (24 of 
 and timing, electrical, clocks, power, ir and the rest were still running. The project's own checks on the same
 database passed 7 of 7: static drop set-up 244 s, scan flush 253 s, four-state reset check, SLVT share, floorplan
 check 70 s, final memories and the views' read-back 449 s (views built from this database in 1,334 s).
+
+Final stage again, and routing alone
+------------------------------------
+
+The fix stage's database went through the final stage of 39a1a77 again (database written before the extraction,
+seven threads): setup, hold and port offsets as before, and a database of 436 MB, the size of the release's. A
+routing-only run on it (``signoff run ... --only routing``, worktree at 39a1a77, seven cores; no sign-off, since it
+judges one group):
+
+.. code-block:: none
+
+   PASS  routing      6 of 6 items passed, 978 s
+   SIGNOFF PARTIAL pokhara_tlb (not signed off): 1 passed; not run: lock, design, ...
+
+So the routing markers of the swap run came from the database written after the extraction, not from the swaps or
+the fix stage's routes.
