@@ -45,17 +45,19 @@ and main returned to release 1.0's route and ECO stages at 55deb1c.
   ir at 1.92% and goals.
 - Sign-off of the fix stage's final database (fix stage at e1c6735, sign-off at ed3dcd3 with an empty pending list):
   its database was written by the same final stage, after the extraction, so its routing check meets the same
-  missing patches; a routing-only run on the database that 39a1a77's final stage wrote was running. The run was
+  missing patches; a routing-only run on the database that 39a1a77's final stage wrote passed (6 of 6). The run was
   still going when this was written. Lock, size, structure, design, equiv, bench, placement, coverage, grid,
   crossings, lvs, macros, gate simulation (24 of 24), rtl, drc, mutants, power, ir, parasitics, corners, electrical
   (13 of 13: no slew pin) and slack (36 of 36) had passed; clocks, sdc, constrained, exceptions and routing had not
   ended. The project's own checks on its database passed 7 of 7 (static drop set-up, scan flush,
   four-state reset check, SLVT share, floorplan check, final memories, views' read-back).
 
-**The block is not signed off:** no sign-off run of run9 had ended when this was written, and neither database was
-built by `make signoff` from a clean checkout. On the flow's extraction, which matched the sign-off figures of the
-release database to 0.1 ps, the fix stage's database meets setup (+3.36 ps at SS), hold (+5.42 ps at FF), slew (no
-pin over) and the port registers (57.8 ps at SS, 54.0 ps at FF, against 62.5).
+**The block is not signed off.** No complete sign-off run of the fixed database has ended, and no database was built by
+`make signoff` from a clean checkout. The fix stage's sign-off run judged its database with the final stage's write
+after the extraction. In that run, slack (36 of 36) and electrical (13 of 13) passed with every other group that had
+ended. Its routing would meet the dropped patches. Routing alone passed on the same block written by 39a1a77's final
+stage. Clocks, sdc, constrained and exceptions had not ended on either database when this was written. The port
+registers are 57.8 ps off the mean at SS and 54.0 ps at FF on the flow's extraction, against 62.5 ps.
 
 ## Release 1.0
 
@@ -140,9 +142,10 @@ run9 swap's sign-off run.
 
 Open (details in signoff/pending, runs/run9.rst, runs/run7.rst and doc/design_review.rst):
 
-- sign-off: no sign-off run of run9 had ended when this was written (see Since 1.0). The pending list is empty,
-  because nothing is known to fail on the fix stage's database; the swap stage's run left three slew pins, which the
-  fix stage repaired on the flow's extraction.
+- sign-off: no complete sign-off run of the fixed database has ended (see Since 1.0). The pending list is empty,
+  because nothing is known to fail on the fixed database written by 39a1a77's final stage. The swap run's routing
+  markers come from the dropped patches, its audit groups timed out, and its three slew pins were repaired by the fix
+  stage, whose run passed electrical.
 - run9 was not built by `make signoff` from a clean checkout: its swap and fix stages ran by hand on the release
   clone's ECO database. main's chain gives the same stages in the same order, but a clean-checkout run takes about
   nine hours and has not been made; the fix stage's router ran on seven threads there, against the eight of make.
