@@ -374,7 +374,8 @@ by case, by someone who did not write them, and the pipeline model was extended.
        cycle (Interface, Walks).
      - ``test_turn_on_hits`` with micro-cache hits in ``+test=directed``: port 0 waits 83 completions as the oldest
        (bound 187). It failed on commit cf180f6 and fails on ``tracker_record_outlives_progress.patch`` (port 0 waits
-       188 completions, bound 187).
+       188 completions, bound 187). The pipeline model reaches the case with a merge in the cycle of the pick and
+       micro-cache hits, and catches it as ``stale-record`` (``PROGRESS_CLEARS_RECORD`` false).
    * - 32
      - The allocation cycle held the 40-bit compare of each lane's miss against all 16 entries, the no-match tree, the
        free-entry choice and the data multiplexers into the new entry's page registers: 1,181 ps of logic at the slow

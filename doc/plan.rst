@@ -717,7 +717,7 @@ Protocol models
 
 The miss, merge, fill and invalidation protocol is checked by two Murphi models in ``model/``, run with
 ``make model`` outside CI (Rumur, verifier compiled with ``-O2 -mcx16``, two threads). Each run is
-limited to five minutes and fails on any error, time-out or crash. ``make -C model faults`` injects nine
+limited to five minutes and fails on any error, time-out or crash. ``make -C model faults`` injects ten
 faults, one at a time, and passes only when each is caught with a counterexample.
 
 Both models use the smallest configuration in which requests collide: two ports with two slots, one bank
@@ -769,10 +769,14 @@ The message model leaves out permissions, walk faults, address-space IDs and tim
 lookups, one remap, one invalidation and one fabric reset per run. Two lookups never leave a miss
 refused for want of an entry, so this model holds no turns, and the turns are not checked against
 invalidation or fabric reset. With three lookups and no invalidation the run does not finish in five
-minutes. The pipeline model leaves out the micro-caches, invalidation and reset, uses one bank, and
-allows four lookups per run. With one bank at most one miss reaches the tracker a cycle, so the order of
-misses refused in the same cycle is not modeled. The working copy of ``CLUSTER`` is not modeled.
-Back-to-back fills to one bank three cycles apart are covered by a bank assertion, not by the models.
+minutes. The pipeline model leaves out the contents of the micro-caches, invalidation and reset, uses one
+bank, and allows four lookups per run that miss in the micro-cache. A micro-cache hit is presented only at
+the port that holds a turn without a reservation, because that is the one port whose idle state the tracker
+reads. It reaches neither the bank nor the tracker, is answered in order, and is not counted among the
+lookups. ``pipeline-passes`` leaves the micro-cache hits out. With one bank at most one miss reaches the
+tracker a cycle, so the order of misses refused in the same cycle is not modeled. The working copy of
+``CLUSTER`` is not modeled. Back-to-back fills to one bank three cycles apart are covered by a bank
+assertion, not by the models.
 
 The pass bound is weakly covered. A lookup can be passed only by other lookups of the run, and with four
 lookups no lookup is passed more than once, with or without the turns. The run ``pipeline-passes`` checks
@@ -796,27 +800,31 @@ turns for longer runs.
      - Result
    * - messages
      - 1,117,640
-     - 73 s
+     - 86 s
      - no error
    * - pipeline
-     - 356,694
-     - 91 s
+     - 404,800
+     - 162 s
      - no error
    * - pipeline-passes
-     - 3,510,847
-     - 210 s
+     - 3,166,370
+     - 269 s
      - no error
    * - pipeline, ``TURNS`` false
-     - 203,606
-     - 20 s
+     - 216,053
+     - 34 s
      - caught
    * - pipeline, ``PASS_BOUND`` 0
-     - 200,828
-     - 20 s
+     - 212,642
+     - 35 s
      - caught
    * - pipeline, ``HIT_ENDS_TURN`` false
-     - 346,684
-     - 44 s
+     - 390,393
+     - 70 s
+     - caught
+   * - pipeline, ``PROGRESS_CLEARS_RECORD`` false
+     - 361,271
+     - 60 s
      - caught
 
 Before the turns, the scalarset pages and the fourth page, the pipeline model reached 983,797 states in
@@ -826,6 +834,19 @@ A turn without a reservation also ends at the first bank result of its port once
 lookup (``HIT_ENDS_TURN``, review table row 30). The model checks it, and with the rule off it fails after 31 cycles:
 port 1's refused miss of page 3 is retried while port 0's walk of that page fills, then hits, and port 1's turn runs
 on. With the rule, ``pipeline`` reached 357,272 states in 113 s and ``pipeline-passes`` 3,546,271 states in 275 s, on
-a loaded machine and close to the five-minute limit. The models have no micro-caches, so the record rule of review
-table row 31 (a port's record cleared by the progress of its lookups) is not modeled; the bench's
-``test_turn_on_hits`` covers it.
+a loaded machine and close to the five-minute limit.
+
+A port's record is cleared when one of its lookups takes an entry, merges or hits in a bank, and a port that did so
+in the cycle of its pick gives the turn up in the turn's first cycle (``PROGRESS_CLEARS_RECORD``, review table row
+31). The check of row 30 is also made at every micro-cache hit that the turn's port answers. With the rule off it
+fails after 26 cycles. The tracker holds pages 2 and 0 when both ports miss on page 3, and port 0 takes the
+turn. Port 0's retried miss takes the next freed entry, which ends its turn, and port 1's retried miss merges into
+that walk in the cycle in which port 1 is picked. Port 1 then holds the turn with no refused lookup, and the
+micro-cache hit that it answers after page 3 completes finds the turn still running. Where the check is left out at
+micro-cache hits, the fault is not caught, because such a turn ends at the port's next bank result or when the port
+goes idle. Each part of the rule was also switched off alone in a copy of the model, and each copy failed after 26
+cycles.
+
+With the micro-cache hits, ``pipeline`` reached 404,800 states in 162 s. ``pipeline-passes`` reached 3,714,848 states
+in 348 s with them and 3,166,370 states in 269 s without them, so that run leaves them out. The machine was loaded,
+and on it the run of ``pipeline-passes`` before the change also stopped at the limit, after 3.25 million states.

@@ -13,7 +13,8 @@ MODELS = messages pipeline
 # injected faults, each of which the models must catch
 FAULTS_messages = merge-filling:INJECTED_FAULT:1 inval-4k:INJECTED_FAULT:2 no-epoch:INJECTED_FAULT:3
 FAULTS_pipeline = early-broadcast:FINISH_STAGE:false notice-late:NOTICE_DEPTH:2 hold-short:HOLD_CYCLES:1 \
-  no-turns:TURNS:false pass-bound:PASS_BOUND:0 hit-turn:HIT_ENDS_TURN:false
+  no-turns:TURNS:false pass-bound:PASS_BOUND:0 hit-turn:HIT_ENDS_TURN:false \
+  stale-record:PROGRESS_CLEARS_RECORD:false
 
 FAULT_TARGETS = $(foreach m,$(MODELS),$(foreach f,$(FAULTS_$(m)),fault-$(m)-$(word 1,$(subst :, ,$(f)))))
 
@@ -33,11 +34,14 @@ $(MODELS): %: tlb_%.m | $(BUILD)
 	grep 'states, ' $(BUILD)/$@.log
 
 # The pass bound is checked again with five lookups. The liveness proof does not finish at that size and is
-# turned off, so this run checks the invariants only.
+# turned off, so this run checks the invariants only. Micro-cache hits take no entry and are left out, to
+# keep the run within the time limit.
 pipeline-passes: tlb_pipeline.m | $(BUILD)
-	sed -e 's/^\(  LOOKUPS:\).*;/\1 5;/' -e 's/^\(  PROVE_LIVENESS:\).*;/\1 false;/' $< > $(BUILD)/$@.m
+	sed -e 's/^\(  LOOKUPS:\).*;/\1 5;/' -e 's/^\(  PROVE_LIVENESS:\).*;/\1 false;/' \
+	  -e 's/^\(  MICRO_HITS:\).*;/\1 false;/' $< > $(BUILD)/$@.m
 	grep -q '^  LOOKUPS: 5;' $(BUILD)/$@.m
 	grep -q '^  PROVE_LIVENESS: false;' $(BUILD)/$@.m
+	grep -q '^  MICRO_HITS: false;' $(BUILD)/$@.m
 	$(RUMUR) $(RUMUR_FLAGS) $(BUILD)/$@.m --output $(BUILD)/$@.c
 	$(CC) $(CFLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
 	timeout $(TIME_LIMIT) $(BUILD)/$@ > $(BUILD)/$@.log 2>&1 || { tail -n 40 $(BUILD)/$@.log; exit 1; }

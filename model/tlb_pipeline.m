@@ -17,10 +17,14 @@ const
   TURNS: true;
   -- a bank hit of the turn's port ends a turn without a reservation
   HIT_ENDS_TURN: true;
+  -- a lookup that takes an entry, merges or hits clears its port's record, also in the cycle of the pick
+  PROGRESS_CLEARS_RECORD: true;
   -- times a refused lookup can be passed by a miss of another page
   PASS_BOUND: 3;
   -- the liveness proof is turned off for runs with more lookups
   PROVE_LIVENESS: true;
+  -- micro-cache hits at the turn's port
+  MICRO_HITS: true;
 
 type
   PortId: 0..PORTS-1;
@@ -29,7 +33,7 @@ type
   WayId: 0..WAYS-1;
   Page: scalarset(PAGES);
 
-  SlotState: enum { SLOT_FREE, SLOT_NEED_ISSUE, SLOT_ISSUED, SLOT_WAIT_FILL, SLOT_DONE };
+  SlotState: enum { SLOT_FREE, SLOT_NEED_ISSUE, SLOT_ISSUED, SLOT_WAIT_FILL, SLOT_DONE, SLOT_MICRO_HIT };
   SlotRecord: record
     state: SlotState;
     page: Page;
@@ -74,6 +78,11 @@ type
     port: PortId;
     slot: SlotId;
     page: Page;
+  end;
+
+  HitRegister: record
+    valid: boolean;
+    port: PortId;
   end;
 
   EntryState: enum { ENTRY_FREE, ENTRY_PENDING, ENTRY_WALKING, ENTRY_FILLING, ENTRY_HOLD };
@@ -128,10 +137,12 @@ type
     fill_read: BankStage;
     fill_write: BankStage;
     miss: MissRegister;
-    -- bank hit of the turn's port, registered beside the miss register
-    turn_hit: boolean;
+    -- bank hit, registered beside the miss register
+    hit: HitRegister;
     tracker: array [EntryId] of TrackerEntry;
     turn: Turn;
+    -- the picked port made progress in the cycle of its pick
+    pick_progress: boolean;
     pointer: PortId;
     reservation: Reservation;
     finish: FillRequest;
@@ -204,13 +215,15 @@ startstate "reset"
   ClearStage(s.fill_write);
   undefine s.miss;
   s.miss.valid := false;
-  s.turn_hit := false;
+  undefine s.hit;
+  s.hit.valid := false;
   for e: EntryId do
     ClearEntry(s.tracker[e]);
     s.walking[e] := false;
   endfor;
   undefine s.turn;
   s.turn.valid := false;
+  s.pick_progress := false;
   s.pointer := 0;
   undefine s.reservation;
   s.reservation.valid := false;
@@ -248,9 +261,12 @@ var
   pick: PortId;
   turn_idle: boolean;
   turn_hit: boolean;
+  turn_stale: boolean;
   turn_end: boolean;
   late: boolean;
   refused_left: boolean;
+  micro_hit_answered: boolean;
+  port_progress: array [PortId] of boolean;
   k: 0..4;
 begin
   o := s;
@@ -291,9 +307,11 @@ begin
     endif;
   endif;
 
-  -- P6: bank hit to its port, bank miss to the tracker miss register
+  -- P6: bank hit to its port and the hit register, bank miss to the tracker miss register
   undefine s.miss;
   s.miss.valid := false;
+  undefine s.hit;
+  s.hit.valid := false;
   if o.result.valid then
     if o.result.hit then
       if o.ports[o.result.port].slots[o.result.slot].state != SLOT_ISSUED then
@@ -303,6 +321,8 @@ begin
       s.ports[o.result.port].slots[o.result.slot].result := o.result.page;
       s.ports[o.result.port].slots[o.result.slot].refused := false;
       s.ports[o.result.port].slots[o.result.slot].passes := 0;
+      s.hit.valid := true;
+      s.hit.port := o.result.port;
     else
       s.miss.valid := true;
       s.miss.port := o.result.port;
@@ -312,9 +332,15 @@ begin
   endif;
 
   -- engine response from the head slot
+  micro_hit_answered := false;
   for p: PortId do
     if o.ports[p].count > 0 then
-      if o.ports[p].slots[o.ports[p].head].state = SLOT_DONE & s.ports[p].slots[o.ports[p].head].state = SLOT_DONE then
+      if o.ports[p].slots[o.ports[p].head].state = SLOT_MICRO_HIT then
+        ClearSlot(s.ports[p].slots[o.ports[p].head]);
+        s.ports[p].head := (o.ports[p].head + 1) % SLOTS;
+        s.ports[p].count := s.ports[p].count - 1;
+        if o.turn.valid & o.turn.port = p then micro_hit_answered := true; endif;
+      elsif o.ports[p].slots[o.ports[p].head].state = SLOT_DONE & s.ports[p].slots[o.ports[p].head].state = SLOT_DONE then
         if o.ports[p].slots[o.ports[p].head].result != o.ports[p].slots[o.ports[p].head].page then
           error "response returns the translation of another page";
         endif;
@@ -423,24 +449,31 @@ begin
 
   -- turns: records, pick, end of turn and reservation
   picked := false;
-  for k := 0 to PORTS - 1 do
-    if !picked & o.ports[(o.pointer + k) % PORTS].recorded then
-      picked := true;
-      pick := (o.pointer + k) % PORTS;
-    endif;
+  if !o.turn.valid then
+    for k := 0 to PORTS - 1 do
+      if !picked & o.ports[(o.pointer + k) % PORTS].recorded then
+        picked := true;
+        pick := (o.pointer + k) % PORTS;
+      endif;
+    endfor;
+  endif;
+  for p: PortId do
+    port_progress[p] := (progress & o.miss.port = p) | (o.hit.valid & o.hit.port = p);
   endfor;
   turn_idle := o.turn.valid & o.ports[o.turn.port].count = 0;
-  turn_hit := o.turn.valid & o.turn_hit;
+  turn_hit := o.turn.valid & o.hit.valid & o.hit.port = o.turn.port;
+  turn_stale := o.turn.valid & o.pick_progress;
   if o.reservation.valid then
     turn_end := reserved & progress;
   else
-    turn_end := o.turn.valid & (turn_idle | (turn_lane & progress) | (HIT_ENDS_TURN & turn_hit));
+    turn_end := o.turn.valid & (turn_idle | turn_stale | (turn_lane & progress) | (HIT_ENDS_TURN & turn_hit));
   endif;
 
   -- A turn without a reservation must end, or make its reservation, at the first bank result of its port
-  -- that is not a late retry once the port holds no refused lookup. Otherwise a port whose refused lookup
-  -- was answered by another port's walk keeps the turn for as long as it goes on hitting.
-  if o.turn.valid & !o.reservation.valid & !turn_end & (turn_hit | (turn_lane & !late)) then
+  -- that is not a late retry, or at the first micro-cache hit that it answers, once the port holds no
+  -- refused lookup. Otherwise a port whose refused lookup was answered by another port's walk keeps the
+  -- turn for as long as it goes on hitting.
+  if o.turn.valid & !o.reservation.valid & !turn_end & (turn_hit | (turn_lane & !late) | micro_hit_answered) then
     refused_left := false;
     for i: SlotId do
       if o.ports[o.turn.port].slots[i].refused then refused_left := true; endif;
@@ -451,12 +484,14 @@ begin
   endif;
   for p: PortId do
     s.ports[p].recorded := o.ports[p].recorded | (refused & o.miss.port = p);
+    if PROGRESS_CLEARS_RECORD & port_progress[p] then s.ports[p].recorded := false; endif;
     if o.turn.valid then
       if o.turn.port = p then s.ports[p].recorded := false; endif;
     elsif picked & pick = p then
       s.ports[p].recorded := false;
     endif;
   endfor;
+  s.pick_progress := PROGRESS_CLEARS_RECORD & !o.turn.valid & picked & port_progress[pick];
   if o.turn.valid then
     if turn_end then
       undefine s.turn;
@@ -466,14 +501,24 @@ begin
   elsif picked then
     s.turn.valid := true;
     s.turn.port := pick;
+    undefine s.pointer;
   endif;
-  s.turn_hit := s.turn.valid & o.result.valid & o.result.hit & o.result.port = s.turn.port;
+
+  -- The pointer is left undefined while a turn runs, because the end of the turn writes it, and a bank hit
+  -- is kept only for a recorded port or the turn's port. Neither is read otherwise, and dropping them keeps
+  -- the state count down.
+  if s.hit.valid then
+    if !s.ports[s.hit.port].recorded & !(s.turn.valid & s.turn.port = s.hit.port) then
+      undefine s.hit;
+      s.hit.valid := false;
+    endif;
+  endif;
   if o.reservation.valid then
     if reserved & progress then
       undefine s.reservation;
       s.reservation.valid := false;
     endif;
-  elsif turn_lane & refused & !turn_idle then
+  elsif turn_lane & refused & !turn_idle & !turn_stale then
     s.reservation.valid := true;
     s.reservation.slot := o.miss.slot;
   endif;
@@ -656,6 +701,18 @@ begin
   endif;
 end;
 
+-- A micro-cache hit reaches neither the bank nor the tracker, so it keeps no page and is not counted in
+-- LOOKUPS. It is answered in order, and it only keeps its port from going idle.
+procedure AcceptMicroHit(p: PortId);
+var slot: SlotId;
+begin
+  if s.ports[p].count < SLOTS then
+    slot := (s.ports[p].head + s.ports[p].count) % SLOTS;
+    s.ports[p].slots[slot].state := SLOT_MICRO_HIT;
+    s.ports[p].count := s.ports[p].count + 1;
+  endif;
+end;
+
 -- The grant matters only when both ports ask, and the victim only for a fill read of a full set, so other
 -- values are left out to avoid repeating the same edge.
 function InputsAllowed(taken: 0..PORTS; grant: PortId; respond: 0..ENTRIES; victim: WayId): boolean;
@@ -685,6 +742,18 @@ rule "clock with one lookup"
 begin
   Clock(grant, respond, victim);
   Accept(p, page);
+end;
+end;
+
+-- Micro-cache hits are presented only at the port that holds a turn without a reservation, because that
+-- is the one port whose idle state the tracker reads.
+ruleset p: PortId; grant: PortId; respond: 0..ENTRIES; victim: WayId do
+rule "clock with a micro-cache hit"
+  MICRO_HITS & s.turn.valid & s.turn.port = p & !s.reservation.valid & InputsAllowed(0, grant, respond, victim)
+==>
+begin
+  Clock(grant, respond, victim);
+  AcceptMicroHit(p);
 end;
 end;
 

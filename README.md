@@ -130,7 +130,7 @@ times the locked 94,000 cells.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst with the outcome of every case in which requests meet,
 doc/design_review.rst, doc/integration.rst); the RTL of every unit at full size; the protocol models (`make model`,
-nine faults caught by `make -C model faults`); the testbench with twelve runs, coverage and mutants in CI, with the
+ten faults caught by `make -C model faults`); the testbench with twelve runs, coverage and mutants in CI, with the
 tracker's wait bound taken from the Interface document; the constraints of both modes; the flow from synthesis to GDS
 with the ECO, swap and fix stages on the routed block; the hand-off views with a read-back of every view (`make
 views-readback`, failing demonstration `make views-readback-fails`), which now passes on the release's views and on
@@ -157,7 +157,8 @@ Open (details in signoff/pending, runs/run9.rst, runs/run7.rst and doc/design_re
   clock buffers; the parallel-prefix ranking of branch tracker-rank (runs/run8.rst) is not merged or routed.
 - the bench draws every process's stimulus from one random state, so the synthesized and the final netlist get
   different stimulus in gate simulation (review table row 35).
-- the record rule of review row 31 is not in the pipeline model, which has no micro-caches.
+- the pipeline model presents micro-cache hits only at a port that holds a turn without a reservation, and
+  `pipeline-passes` leaves them out to stay within five minutes (doc/plan.rst, Protocol models).
 - doc/integration.rst gives release 1.0's clock insertion and views; run9's views were built and read back, but the
   document was not updated from them.
 
