@@ -3,9 +3,9 @@ Integration notes
 
 ``pokhara_tlb`` is a flat ASAP7 block that sits on the memory side of the fabric, one for each compute cluster. It faces
 the cluster's engines on its south edge, the page-table walker, the invalidation requester, the register host and test
-on its north edge, and the memory controller's read-return bus on its west (in) and east (out) edges. In run4 the die is
-262.224 um by 188.46 um, a core of 257.904 um by 184.14 um inside a 2.16 um margin. The LEF view of the release run
-gives the final outline. The ports and their behaviour are specified in the Interface document. These notes cover what
+on its north edge, and the memory controller's read-return bus on its west (in) and east (out) edges. The die is
+262.224 um by 188.46 um, a core of 257.904 um by 184.14 um inside a 2.16 um margin, from run4 to run9. The LEF view
+that ``make views`` writes gives the outline. The ports and their behaviour are specified in the Interface document. These notes cover what
 the chip must provide and may assume.
 
 
@@ -94,9 +94,9 @@ views carry its insertion delay as clock-tree arcs on ``clk`` and ``reg_clk``. T
 registers against that insertion. The port budgets below count from the mean clock arrival at the block's port
 registers, so the chip may take the mean arrival as the block's edge.
 
-The table gives the insertion of the last run through routing. The release run replaces these figures.
+The table gives the insertion of run9, the database that passed sign-off (runs/run9.rst).
 
-.. list-table:: Clock insertion, extracted parasitics (run4)
+.. list-table:: Clock insertion, extracted parasitics (run9, sign-off run at c713f36)
    :header-rows: 1
    :widths: 30 14 14 14 28
 
@@ -106,28 +106,28 @@ The table gives the insertion of the last run through routing. The release run r
      - FF
      - Source
    * - ``clk``, mean arrival at the port registers
-     - 451.8 ps
-     - not recorded
-     - not recorded
-     - sign-off port-skew item (run4)
-   * - ``clk``, arrival at the reference register of the port delays
-     - not recorded
-     - 363.1 ps
-     - 296.0 ps
-     - worst setup paths of the func mode (run4)
+     - 437.2 ps
+     - 335.8 ps
+     - 278.8 ps
+     - sign-off port-skew items
    * - ``clk``, largest offset of a port register from the mean
-     - 87.3 ps
-     - 82.3 ps
-     - 79.9 ps
-     - sign-off port-skew item (run4), 264 of 2,260 registers over 62.5 ps
-   * - ``reg_clk``, arrival at the reference register of the port delays
-     - not recorded
-     - not recorded
-     - 48.6 ps
-     - worst setup path of the shift mode (run4)
+     - 57.8 ps
+     - 55.5 ps
+     - 54.0 ps
+     - sign-off port-skew items, 0 of 2,266 registers over 62.5 ps
+   * - ``reg_clk``, mean arrival at the port registers
+     - 84.0 ps
+     - 60.6 ps
+     - 47.5 ps
+     - sign-off port-skew items
+   * - ``reg_clk``, largest offset of a port register from the mean
+     - 0.7 ps
+     - 0.7 ps
+     - 0.8 ps
+     - sign-off port-skew items, 76 registers
 
-The port-register offsets are over sign-off's 62.5 ps window (signoff/pending), so the budgets below lose up to that
-offset at the latest bus registers until the release run closes it.
+The port budgets below count from the mean arrival, and a port register's own clock may differ from it by up to the
+offsets above, within the 62.5 ps that sign-off allows. The latest is ``u_inval/inval_kind[1]`` at every corner.
 
 
 Resets
@@ -307,14 +307,13 @@ Static IR drop is signed off at 3% per rail with these assumptions:
   nearest one. signoff/bump_sites.toml (written by ``make bump-sites``) holds 24 ``VDD`` and 20 ``VSS`` bumps as
   points on the straps.
 * each ``fakeram_256x128`` macro draws 3 mW.
-* the cells draw the power of the sustained-workload testbench run at TT (the block took 70.5 mW in run4).
+* the cells draw the power of the sustained-workload testbench run at TT (the block took 70.7 mW in run9's sign-off run).
 
 The block's figure therefore covers every on-die level between the bumps and the cells, and the block takes the whole
 3% of each rail when it is fed from bumps directly. If the chip puts a grid of its own between its bumps and the
-block's M9 straps, the drop of that grid adds to the block's, and the two levels share the 3%. In run4 the sign-off
-drop check passed at TT, and the flow's own analysis at SS read 1.9% on ``VDD`` and 2.1% on ``VSS``. A grid above the
-block may therefore drop at most 0.9% on ``VSS`` and 1.1% on ``VDD`` on those figures (run4, to be replaced by the
-release run's sign-off figures at TT).
+block's M9 straps, the drop of that grid adds to the block's, and the two levels share the 3%. In run9's sign-off run
+the block dropped 1.92% on ``VDD`` and 1.64% on ``VSS`` at TT, so a grid above the block may drop at most 1.08% on
+``VDD`` and 1.36% on ``VSS`` at TT.
 
 
 Memories

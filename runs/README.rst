@@ -314,3 +314,12 @@ run's own reports. A dash means that the stage does not give the figure.
      - -
      - 0 (router)
      - 16,058
+   * - run9: complete sign-off of the fixed database (run9.rst)
+     - e1c6735 (fix stage), 39a1a77 (final stage), sign-off command at c713f36
+     - sign-off PASS (28 groups passed)
+     - +3.4 ps (sign-off)
+     - 0
+     - +5.4 ps
+     - -
+     - 0 (sign-off deck and router)
+     - 16,059

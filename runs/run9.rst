@@ -158,9 +158,10 @@ Sign-off of the fix stage's database
 ------------------------------------
 
 ``signoff run signoff/pokhara_tlb.toml -j 8 --record`` in a worktree at ed3dcd3 (empty pending list), on the final
-stage's database of the fixed block. It had not ended when this record was written: lock, size, structure, design,
-equiv, bench, placement, coverage, grid, crossings, lvs, macros, gatesim (24 of 24), rtl, drc and mutants had passed,
-and timing, electrical, clocks, power, ir and the rest were still running. The project's own checks on the same
+stage's database of the fixed block. It was stopped with the session that ran it and left no verdict. Before that,
+lock, size, structure, design, equiv, bench, placement, coverage, grid, crossings, lvs, macros, gatesim (24 of 24),
+rtl, drc, mutants, power, ir, parasitics, corners, electrical (13 of 13) and slack (36 of 36) had passed, and clocks,
+sdc, constrained, exceptions and routing had not ended. The project's own checks on the same
 database passed 7 of 7: static drop set-up 244 s, scan flush 253 s, four-state reset check, SLVT share, floorplan
 check 70 s, final memories and the views' read-back 449 s (views built from this database in 1,334 s).
 
@@ -179,3 +180,59 @@ judges one group):
 
 So the routing markers of the swap run came from the database written after the extraction, not from the swaps or
 the fix stage's routes.
+
+Complete sign-off of the fixed database
+---------------------------------------
+
+``signoff run signoff/pokhara_tlb.toml -j 8 --record`` in a worktree at c713f36 (empty pending list, ``patience = 6``),
+on the database that 39a1a77's final stage wrote from the fix stage's database. The clean-checkout ``make signoff``
+(synthesis to the route stage, eight threads) ran beside it throughout. The timing audit of the func mode took 59
+minutes and that of the shift mode 47 (openroad's start and end in timing/MODE/SS), within the 120 minutes that the
+new patience gives and close to the 60 that the swap run's audit had. The run ended after 11,774 s with **SIGNOFF PASS**:
+
+.. code-block:: none
+
+   PASS  slack        36 of 36 items passed, 4662 s
+   PASS  electrical   13 of 13 items passed, 4656 s
+   PASS  clocks       16 of 16 items passed, 11259 s
+   PASS  routing      6 of 6 items passed, 11774 s
+   SIGNOFF PASS pokhara_tlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures (build/signoff/full/report.json):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +3.4 ps
+     - +201.9 ps
+     - +266.6 ps
+   * - hold, func
+     - +13.0 ps
+     - +13.5 ps
+     - +5.4 ps
+   * - ``clk`` mean arrival at the port registers
+     - 437.2 ps
+     - 335.8 ps
+     - 278.8 ps
+   * - largest port-register offset from the mean (limit 62.5 ps)
+     - 57.8 ps
+     - 55.5 ps
+     - 54.0 ps
+   * - worst signal slew (limit 320 ps)
+     - 302.6 ps
+     - 284.6 ps
+     - 287.1 ps
+
+The worst setup path at SS still runs from ``u_tracker/miss_q_vpn[3][12]`` into ``gen_entry[15].vpn_q[22]``, the
+tracker's allocation, and the worst hold at FF from ``u_tracker/miss_q_vpn[2][15]`` into ``gen_entry[10].vpn_q[15]``.
+Static drop 1.92% on VDD and 1.64% on VSS at TT (limit 3%), 70.67 mW on the workload at TT, 0 of 108,707 nets open, 0
+router and deck violations (103 of 513 windows), gate simulation 24 of 24, and mutants passed with the two control
+survivors of review rows 22 and 29. The run's figures are in runs/signoff.csv.
+
+This database was not built by ``make signoff`` from a clean checkout: the release clone's stages up to the ECO stage,
+then the swap and fix stages and the final stage each ran by hand from worktrees of main, as above.

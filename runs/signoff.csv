@@ -9,11 +9,11 @@ pokhara_tlb,core_area_um2,47490.4
 pokhara_tlb,die_area_um2,49418.7
 pokhara_tlb,excepted_endpoints,7188
 pokhara_tlb,exceptions,12
-pokhara_tlb,hold_slack_ns,0.007068
+pokhara_tlb,hold_slack_ns,0.005419
 pokhara_tlb,max_delays_ns,11.25
 pokhara_tlb,period_ns,1.25
-pokhara_tlb,power_mw,70.6553
-pokhara_tlb,setup_slack_ns,-0.028858
+pokhara_tlb,power_mw,70.6662
+pokhara_tlb,setup_slack_ns,0.00336
 pokhara_tlb,synth_cells,91221
 pokhara_tlb,timed_endpoints,67479
 pokhara_tlb,wire_length_um,1.0693e+06
