@@ -4,6 +4,9 @@ Runs
 One row for each run that decided something. Timing is in the func mode at SS (setup) and FF (hold), from the
 run's own reports. A dash means that the stage does not give the figure.
 
+signoff.csv is written by ``signoff run --record`` and is not edited by hand. It holds the figures of run9's complete
+sign-off run at c713f36, and the record check of a release run compares against it.
+
 .. list-table::
    :header-rows: 1
 

@@ -236,3 +236,8 @@ survivors of review rows 22 and 29. The run's figures are in runs/signoff.csv.
 
 This database was not built by ``make signoff`` from a clean checkout: the release clone's stages up to the ECO stage,
 then the swap and fix stages and the final stage each ran by hand from worktrees of main, as above.
+
+The project's own checks on the same database, from the worktree at a074162 with the stages taken as built: static
+drop set-up 189 s, scan flush 196 s, four-state reset check, SLVT share, floorplan check 51 s, final memories and the
+views' read-back 394 s (6 of 6 steps), all passed, 7 of 7. The first attempt at the last two failed, since the
+worktree had no technology set-up and no views; both passed once ``make views`` had built them (1,214 s).

@@ -9,10 +9,10 @@ and the walks in flight. A register port on its own 100 MHz clock carries the en
 injection and counters. The block also carries two pipeline stages of the memory controller's 576-bit read-return
 bus from the west edge to the east edge. It is implemented flat on ASAP7 at 800 MHz.
 
-![routed block of release 1.0, each unit in a colour of its own](runs/release_units.png)
+![routed block of run9, each unit in a colour of its own](runs/run9_units.png)
 
-The picture is release 1.0's routed block (`make unit-picture` on the release clone's ECO database): the eight macros
-in the middle row with the banks' logic (cyan) in the channels between and beside them, the engine ports (green) and
+The picture is run9's routed block (`make unit-picture` on its fix stage's database, which has release 1.0's
+placement): the eight macros in the middle row with the banks' logic (cyan) in the channels between and beside them, the engine ports (green) and
 the crossbars (yellow) in the south band, the tracker (magenta) and the invalidation and register units (red) in the
 north band, and the two bus stages (dark green) in the west and east columns. The tracker also reaches down the
 channel west of the middle macros to the crossbars.
@@ -27,37 +27,24 @@ free register tree. The fix stage (flow/fix.tcl) gives the one net over the slew
 OR4x2) and routes only that cell's nets again, in the same session.
 
 Both stages ran on the release clone's ECO database (make signoff at dc590d3, design of 419c1b7), by hand from
-worktrees of main with the stages' own commands, since the release clone's earlier stages were not rebuilt on main.
-They are not the result of `make signoff` from a clean checkout. main's chain is now release 1.0's stages with the swap
-and fix stages after them: run7's route-stage branch moves left setup at -183 ps after its ECO stage (runs/run7.rst),
-and main returned to release 1.0's route and ECO stages at 55deb1c.
+worktrees of main with the stages' own commands, and the final stage of 39a1a77 then wrote the database, GDS and
+parasitics. main's chain is release 1.0's stages with the swap and fix stages after them: run7's route-stage branch
+moves left setup at -183 ps after its ECO stage (runs/run7.rst), and main returned to release 1.0's route and ECO
+stages at 55deb1c.
 
-- Sign-off of the swap stage's final database (stages at cd0944b): setup met at every corner (+3.4 ps at SS), hold met
-  (+13.0 ps at SS, +13.5 ps at TT, +5.4 ps at FF), and the slack group failed only because the pending row for setup
-  had nothing left under it. The electrical group stayed open on the three slew pins that the fix stage then
-  repaired.
-  The run ended with **SIGNOFF FAIL** (21 passed; failed: routing, slack, clocks, sdc, constrained, exceptions; open:
-  electrical). Routing failed on 51,073 markers (26,236 Min_Area on M2 among them): the swap commit had moved the
-  final stage's database write after the extraction, which drops the router's patches; 39a1a77 writes it before the
-  extraction again. Clocks, sdc, constrained and exceptions are a time-out of the single-threaded timing audit (60
-  minutes) on the loaded machine, not a judgement. Passed: lock, design, size, structure, equiv, lvs, coverage,
-  placement, bench, grid, crossings, gate simulation 24 of 24, rtl, power, drc, parasitics, macros, corners, mutants,
-  ir at 1.92% and goals.
-- Sign-off of the fix stage's final database (fix stage at e1c6735, sign-off at ed3dcd3 with an empty pending list):
-  its database was written by the same final stage, after the extraction, so its routing check meets the same
-  missing patches; a routing-only run on the database that 39a1a77's final stage wrote passed (6 of 6). The run was
-  still going when this was written. Lock, size, structure, design, equiv, bench, placement, coverage, grid,
-  crossings, lvs, macros, gate simulation (24 of 24), rtl, drc, mutants, power, ir, parasitics, corners, electrical
-  (13 of 13: no slew pin) and slack (36 of 36) had passed; clocks, sdc, constrained, exceptions and routing had not
-  ended. The project's own checks on its database passed 7 of 7 (static drop set-up, scan flush,
-  four-state reset check, SLVT share, floorplan check, final memories, views' read-back).
+**run9's database is signed off by the sign-off command.** `signoff run signoff/pokhara_tlb.toml -j 8 --record` at
+c713f36 on it gave **SIGNOFF PASS** after 11,774 s: 28 groups passed, and frozen, antenna, rebuilt, levels, faults and
+record do not apply. Setup is met by 3.4 ps at SS, hold by 5.4 ps at FF, the port registers lie within 57.8 ps of
+their clock's mean at SS against 62.5 ps, no signal pin is over the slew limit, and the static drop is 1.92% at TT
+(runs/run9.rst). The database was not built by `make signoff` from a clean checkout, the project's sign-off
+procedure, so the block as a whole is not signed off yet. A clean-checkout `make signoff` of c713f36 was started beside the sign-off run and had reached the route
+stage when this was written. Its stages up to placement gave databases identical to the release clone's.
 
-**The block is not signed off.** No complete sign-off run of the fixed database has ended, and no database was built by
-`make signoff` from a clean checkout. The fix stage's sign-off run judged its database with the final stage's write
-after the extraction. In that run, slack (36 of 36) and electrical (13 of 13) passed with every other group that had
-ended. Its routing would meet the dropped patches. Routing alone passed on the same block written by 39a1a77's final
-stage. Clocks, sdc, constrained and exceptions had not ended on either database when this was written. The port
-registers are 57.8 ps off the mean at SS and 54.0 ps at FF on the flow's extraction, against 62.5 ps.
+Earlier sign-off runs of run9's databases did not end with a verdict of the design. The swap stage's run (cd0944b)
+ended with SIGNOFF FAIL on routing markers from patches that the final stage had dropped (fixed at 39a1a77) and on a
+time-out of the single-threaded timing audit at 60 minutes. The sign-off configuration now gives every tool six
+times its base time-out (`patience = 6`), and the audit of the func mode took 59 minutes in the passing run. The fix
+stage's first run (ed3dcd3) was stopped before its audit ended.
 
 ## Release 1.0
 
@@ -89,38 +76,38 @@ not been found (runs/release.rst).
 
 ## Targets and results
 
-Figures come from run9's sign-off runs unless another run is named (runs/run9.rst): "run9 swap" is the sign-off run
-of the swap stage's database (cd0944b) and "run9 fix" that of the fix stage's (ed3dcd3). runs/README.rst lists every
-run with its commit.
+Figures come from run9's complete sign-off run at c713f36 ("run9, sign-off") unless another run is named
+(runs/run9.rst). runs/README.rst lists every run with its commit, and runs/run9_fix_paths.txt holds the worst setup
+and hold path of each mode and corner.
 Paths through the macros rest on the memory's typical-only view with a 10% derate, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock at SS with OCV and 38 ps uncertainty | 1.25 ns, setup met | +3.4 ps at SS, +201.9 ps at TT, +266.6 ps at FF | run9 swap, sign-off |
+| fabric clock at SS with OCV and 38 ps uncertainty | 1.25 ns, setup met | +3.4 ps at SS, +201.9 ps at TT, +266.6 ps at FF | run9, sign-off |
 | | | -28.9 ps, 93 endpoints, TNS 1,245 ps (tracker allocation), before the swap stage | release, sign-off |
-| hold at every corner | met | +13.0 ps at SS, +13.5 ps at TT, +5.4 ps at FF | run9 swap, sign-off |
-| signal slew | at most 320 ps | no pin over at SS on the flow's extraction; the sign-off run had not judged it | run9, fix stage |
-| | | 3 pins over at SS (worst 338.9 ps), none at TT and FF, before the fix stage | run9 swap, sign-off |
-| signal capacitance | within Liberty's limits | passed | run9 swap, sign-off |
-| port registers against the mean clock arrival | within 30 ps (plan), 62.5 ps (sign-off) | 57.8 ps at SS, 54.0 ps at FF on the flow's extraction; no sign-off run of run9 had judged it | run9, final stage |
+| hold at every corner | met | +13.0 ps at SS, +13.5 ps at TT, +5.4 ps at FF | run9, sign-off |
+| signal slew | at most 320 ps | no pin over at any corner (worst 302.6 ps at SS) | run9, sign-off |
+| | | 3 pins over at SS (worst 338.9 ps), before the fix stage | run9 swap, sign-off |
+| signal capacitance | within Liberty's limits | passed (worst 10.3 fF against 23.0 fF) | run9, sign-off |
+| port registers against the mean clock arrival | within 30 ps (plan), 62.5 ps (sign-off) | 57.8 ps at SS, 55.5 ps at TT, 54.0 ps at FF, none of 2,266 over | run9, sign-off |
 | | | 66.9 ps at SS, 33 of 2,266 over (north registers late), before the swap stage | release, sign-off |
-| clock-pin slew at TT | at most 60 ps | passed | release, sign-off |
-| static IR drop at TT, bumps 50 um apart | at most 3% per rail | 1.92% (13.4 mV), passed | run9 swap, sign-off |
-| power at TT with the workload's activity | - | 70.7 mW (42.5 mW of it the macros, 8.6 mW the clock, 1.4 mW leakage) | release, sign-off |
-| DRC and LVS | kit deck, no class beyond a stock block's | LVS passed; DRC passed on 103 of 513 windows | run9 swap, sign-off |
-| final netlist against the RTL | sign-off rtl and equiv | both passed (rtl: 1,213 of 49,127 compare points rest on 20,000 random cycles) | run9 swap, sign-off |
-| gate simulation | every bench run on both netlists | 24 of 24 passed | run9 swap and run9 fix, sign-off |
-| micro-cache hit latency | at most 3 cycles | 3 | release, bench |
-| shared-cache hit latency | at most 7 cycles | 7 | release, bench |
+| clock-pin slew at TT | at most 60 ps | 52.2 ps | run9, sign-off |
+| static IR drop at TT, bumps 50 um apart | at most 3% per rail | 1.92% on VDD (13.4 mV), 1.64% on VSS | run9, sign-off |
+| power at TT with the workload's activity | - | 70.7 mW (42.5 mW of it the macros, 8.6 mW the clock, 1.4 mW leakage) | run9, sign-off |
+| DRC and LVS | kit deck, no class beyond a stock block's | LVS passed; DRC passed on 103 of 513 windows; 0 router violations, 0 opens and shorts | run9, sign-off |
+| final netlist against the RTL | sign-off rtl and equiv | both passed (rtl: 1,213 of 49,127 compare points rest on 20,000 random cycles) | run9, sign-off |
+| gate simulation | every bench run on both netlists | 24 of 24 passed | run9, sign-off |
+| micro-cache hit latency | at most 3 cycles | 3 | run9, sign-off (bench) |
+| shared-cache hit latency | at most 7 cycles | 7 | run9, sign-off (bench) |
 | micro lookups a cycle | 8 | 8.000 | bench `+test=workload` |
 | shared lookups a cycle | 4 | 4.000 (3.355 on random pages) | bench `+test=workload` |
 | SLVT share | at most 25% of cells | 13.9% | run9, swap stage |
 | outline and utilization | about 1.4:1 at 52% | core 257.90 x 184.14 um (1.401:1), 51.9% at the floorplan | release, floorplan |
-| die area (locked goal) | at most 49,900 um2 | 49,419 um2 (262.224 x 188.460 um) | release, floorplan |
-| signal layers | M1 to M7 for signals, M8 and M9 for power | no signal wire on M8 or M9 (sign-off wire lengths by layer) | release, sign-off |
+| die area (locked goal) | at most 49,900 um2 | 49,419 um2 (262.224 x 188.460 um) | run9, sign-off |
+| signal layers | M1 to M7 for signals, M8 and M9 for power | no signal wire on M8 or M9 | run9, sign-off |
 | planned size | about 47,000 placed instances | 93,769 cells placed before the tree, 108,067 after the ECO; taps and fill aside | release |
-| coverage | 90% of lines and branches | passed (3 of 3) | run9 swap, sign-off |
-| mutants | sign-off's bars | passed; two survivors change nothing at the pins (review table rows 22 and 29) | run9 swap, sign-off |
+| coverage | 90% of lines and branches | passed (3 of 3) | run9, sign-off |
+| mutants | sign-off's bars | passed; two survivors change nothing at the pins (review table rows 22 and 29) | run9, sign-off |
 
 The synthesized netlist is about twice the planned size even with the smallest micro-cache (four entries), with
 the function neither cut nor padded (doc/plan.rst, First synthesis). The sign-off command's size check allows 1.5
@@ -137,18 +124,15 @@ views-readback`, failing demonstration `make views-readback-fails`), which now p
 run9's (review table row 36); the hand-off record (`make handoff-record`); the project's own checks (scan flush
 through all 16 chains, four-state reset check, SLVT share, floorplan and scan targets, the static drop set-up, no
 withdrawn memory in the synthesized and the final netlist), each seen to fail on a bad input, and all passing on
-run9's swap database. Setup, hold, capacitance, DRC, LVS, equivalence, gate simulation, power and the grid pass in
-run9 swap's sign-off run.
+run9's swap database. Every group of the sign-off command passes on run9's database (SIGNOFF PASS), and the project's own checks pass on
+it, 7 of 7 with the views built from it (runs/run9.rst).
 
-Open (details in signoff/pending, runs/run9.rst, runs/run7.rst and doc/design_review.rst):
+Open (details in runs/run9.rst, runs/run7.rst and doc/design_review.rst; signoff/pending is empty, since nothing is
+known to fail):
 
-- sign-off: no complete sign-off run of the fixed database has ended (see Since 1.0). The pending list is empty,
-  because nothing is known to fail on the fixed database written by 39a1a77's final stage. The swap run's routing
-  markers come from the dropped patches, its audit groups timed out, and its three slew pins were repaired by the fix
-  stage, whose run passed electrical.
-- run9 was not built by `make signoff` from a clean checkout: its swap and fix stages ran by hand on the release
-  clone's ECO database. main's chain gives the same stages in the same order, but a clean-checkout run takes about
-  nine hours and has not been made; the fix stage's router ran on seven threads there, against the eight of make.
+- `make signoff` from a clean checkout has not ended. run9's stages ran by hand on the release clone's ECO database,
+  and the fix stage's router ran on seven threads there, against the eight of make, so the clean run's fix stage may
+  route differently. The clean run takes about 13 hours on 8 threads (stage times of the release clone and run9).
 - the swap stage's hold floor guards only the swapped cells' own hold paths (review table row 37); hold at FF is
   +5.4 ps in run9.
 - the ECO stage routes every net again, the clock's too; its optional route rounds for the changed nets alone look
@@ -158,9 +142,8 @@ Open (details in signoff/pending, runs/run9.rst, runs/run7.rst and doc/design_re
 - the bench draws every process's stimulus from one random state, so the synthesized and the final netlist get
   different stimulus in gate simulation (review table row 35).
 - the pipeline model presents micro-cache hits only at a port that holds a turn without a reservation, and
-  `pipeline-passes` leaves them out to stay within five minutes (doc/plan.rst, Protocol models).
-- doc/integration.rst gives release 1.0's clock insertion and views; run9's views were built and read back, but the
-  document was not updated from them.
+  `pipeline-passes` leaves them out to stay within five minutes (doc/plan.rst, Protocol models); `pipeline-passes`
+  itself ends close to that limit on a loaded machine.
 
 ## After 1.0
 
@@ -214,9 +197,9 @@ synthesis (303 to 347 s), floorplan, grid and scan (267 s), global placement (to
 early sign-off run (148 to 218 s); the function step (580 s) and the scan flushes run beside it.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the views, runs the sign-off command and the
-project's own checks, and writes the time of each stage to build/signoff/times.txt (about eight to nine hours on 8
-threads, summed from run6's and the release clone's stage times, with the ECO stage's whole reroute, and about 1.5
-more for the swap and fix stages, from run9's times: swap about 35 minutes on four threads, fix 3,927 s of detailed
-routing on seven).
+project's own checks, and writes the time of each stage to build/signoff/times.txt. On 8 threads that is about 13
+hours, summed from the release clone's stage times (3 hours to global route, 1.7 for detailed routing, 2.6 for the
+ECO stage's whole reroute), run9's (swap about 35 minutes on four threads, fix 3,927 s of detailed routing on seven)
+and its complete sign-off run (11,774 s on 8 jobs).
 Other targets: `make bench`, `make model`, `make place`, `make views`, `make views-readback`, `make handoff-record`,
 `make pictures`, `make unit-picture`, `make function`.
