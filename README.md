@@ -192,7 +192,8 @@ Each step's time, with its start and end, goes to build/ci/times.txt. In clean c
 whole CI took 915 s (commit cdfdb30), 1,094 s (commit 1681feb) and 864 s (commit d30241c), with 13 steps
 passed; a clean clone of ddb038c took 1,252 s (13 passed) on six cores while two flow runs held the other nine, and
 one of main at 0f1dc0a took 1,184 s (13 passed) on seven cores beside a global route, and one of e1c6735 took
-1,391 s (13 passed) on four cores beside two sign-off runs and the fix stage. The critical path is
+1,391 s (13 passed) on four cores beside two sign-off runs and the fix stage, and one of 9052e41 took 1,070 s
+(13 passed) on seven cores beside the route stage of a clean-checkout `make signoff`. The critical path is
 synthesis (303 to 347 s), floorplan, grid and scan (267 s), global placement (to 767 to 876 s from the start) and the
 early sign-off run (148 to 218 s); the function step (580 s) and the scan flushes run beside it.
 
