@@ -241,3 +241,11 @@ The project's own checks on the same database, from the worktree at a074162 with
 drop set-up 189 s, scan flush 196 s, four-state reset check, SLVT share, floorplan check 51 s, final memories and the
 views' read-back 394 s (6 of 6 steps), all passed, 7 of 7. The first attempt at the last two failed, since the
 worktree had no technology set-up and no views; both passed once ``make views`` had built them (1,214 s).
+
+Repeatability at make's thread count
+------------------------------------
+
+The clean-checkout ``make signoff`` of c713f36 (eight threads) gave databases byte-identical to the release clone's
+from the floorplan through the route stage (``md5sum`` of 2_floorplan.odb to 8_route.odb; the synthesized netlist's
+text differs). The swap stage, run again on eight threads from a worktree at a074162 on the release clone's ECO
+database, printed the same lines as the run above and wrote a byte-identical 9_swap.odb in 721 s.

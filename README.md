@@ -130,9 +130,10 @@ it, 7 of 7 with the views built from it (runs/run9.rst).
 Open (details in runs/run9.rst, runs/run7.rst and doc/design_review.rst; signoff/pending is empty, since nothing is
 known to fail):
 
-- `make signoff` from a clean checkout has not ended. run9's stages ran by hand on the release clone's ECO database,
-  and the fix stage's router ran on seven threads there, against the eight of make, so the clean run's fix stage may
-  route differently. The clean run takes about 13 hours on 8 threads (stage times of the release clone and run9).
+- `make signoff` from a clean checkout has not ended. run9's stages ran by hand on the release clone's ECO database.
+  The clean run's databases matched the release clone's byte for byte through the route stage, and the swap stage on
+  eight threads wrote the same database as run9's on four, but the fix stage's router ran on seven threads in run9,
+  against the eight of make, so the clean run's fix stage may route differently. The clean run takes about 13 hours on 8 threads (stage times of the release clone and run9).
 - the swap stage's hold floor guards only the swapped cells' own hold paths (review table row 37); hold at FF is
   +5.4 ps in run9.
 - the ECO stage routes every net again, the clock's too; its optional route rounds for the changed nets alone look
