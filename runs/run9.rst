@@ -249,3 +249,6 @@ The clean-checkout ``make signoff`` of c713f36 (eight threads) gave databases by
 from the floorplan through the route stage (``md5sum`` of 2_floorplan.odb to 8_route.odb; the synthesized netlist's
 text differs). The swap stage, run again on eight threads from a worktree at a074162 on the release clone's ECO
 database, printed the same lines as the run above and wrote a byte-identical 9_swap.odb in 721 s.
+The fix stage, run again on eight threads from that database, made the same driver change and met the same DRT-1231
+on ``gen_port[0]``'s micro-cache scan-enable pin in its first round, and took up net36046 as run9 did. Its second
+round had not ended when this was written.
