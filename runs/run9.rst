@@ -251,4 +251,6 @@ text differs). The swap stage, run again on eight threads from a worktree at a07
 database, printed the same lines as the run above and wrote a byte-identical 9_swap.odb in 721 s.
 The fix stage, run again on eight threads from that database, made the same driver change and met the same DRT-1231
 on ``gen_port[0]``'s micro-cache scan-enable pin in its first round, and took up net36046 as run9 did. Its second
-round had not ended when this was written.
+round routed with 0 violations (detailed routing 3,403 s, stage 4,334 s beside the clean run's ECO stage), timing
+was as above, and its 9_fix.odb is byte-identical to run9's (its SPEF differs only in the date line). So the chain at
+make's eight threads writes run9's swap and fix databases from the release clone's ECO database.

@@ -131,9 +131,9 @@ Open (details in runs/run9.rst, runs/run7.rst and doc/design_review.rst; signoff
 known to fail):
 
 - `make signoff` from a clean checkout has not ended. run9's stages ran by hand on the release clone's ECO database.
-  The clean run's databases matched the release clone's byte for byte through the route stage, and the swap stage on
-  eight threads wrote the same database as run9's on four, but the fix stage's router ran on seven threads in run9,
-  against the eight of make, so the clean run's fix stage may route differently. The clean run takes about 13 hours on 8 threads (stage times of the release clone and run9).
+  The clean run's databases matched the release clone's byte for byte through the route stage, and the swap and fix
+  stages, run again on make's eight threads from the release clone's ECO database, wrote run9's databases byte for
+  byte (runs/run9.rst). The clean run's ECO stage and everything after it have not run yet. The clean run takes about 13 hours on 8 threads (stage times of the release clone and run9).
 - the swap stage's hold floor guards only the swapped cells' own hold paths (review table row 37); hold at FF is
   +5.4 ps in run9.
 - the ECO stage routes every net again, the clock's too; its optional route rounds for the changed nets alone look
