@@ -254,3 +254,8 @@ on ``gen_port[0]``'s micro-cache scan-enable pin in its first round, and took up
 round routed with 0 violations (detailed routing 3,403 s, stage 4,334 s beside the clean run's ECO stage), timing
 was as above, and its 9_fix.odb is byte-identical to run9's (its SPEF differs only in the date line). So the chain at
 make's eight threads writes run9's swap and fix databases from the release clone's ECO database.
+
+The clean-checkout run then went on through its ECO stage (8,623 s) and swap stage (730 s), and its 9_eco.odb and
+9_swap.odb are byte-identical to the release clone's ECO database and run9's swap database. Its fix stage was running
+when this was written. Stage times (build/signoff/times.txt of that clone): synthesis 392 s, floorplan 42, grid 169,
+scan 128, global placement 949, placement 898, clock tree 3,025, global route 5,162, route 6,345, ECO 8,623, swap 730.

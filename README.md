@@ -37,8 +37,9 @@ c713f36 on it gave **SIGNOFF PASS** after 11,774 s: 28 groups passed, and frozen
 record do not apply. Setup is met by 3.4 ps at SS, hold by 5.4 ps at FF, the port registers lie within 57.8 ps of
 their clock's mean at SS against 62.5 ps, no signal pin is over the slew limit, and the static drop is 1.92% at TT
 (runs/run9.rst). The database was not built by `make signoff` from a clean checkout, the project's sign-off
-procedure, so the block as a whole is not signed off yet. A clean-checkout `make signoff` of c713f36 was started beside the sign-off run and had reached the route
-stage when this was written. Its stages up to placement gave databases identical to the release clone's.
+procedure, so the block as a whole is not signed off yet. A clean-checkout `make signoff` of c713f36 was started beside the sign-off run. Through its swap stage it
+wrote databases identical, byte for byte, to the release clone's and run9's, and its fix stage was running when
+this was written.
 
 Earlier sign-off runs of run9's databases did not end with a verdict of the design. The swap stage's run (cd0944b)
 ended with SIGNOFF FAIL on routing markers from patches that the final stage had dropped (fixed at 39a1a77) and on a
@@ -133,7 +134,8 @@ known to fail):
 - `make signoff` from a clean checkout has not ended. run9's stages ran by hand on the release clone's ECO database.
   The clean run's databases matched the release clone's byte for byte through the route stage, and the swap and fix
   stages, run again on make's eight threads from the release clone's ECO database, wrote run9's databases byte for
-  byte (runs/run9.rst). The clean run's ECO stage and everything after it have not run yet. The clean run takes about 13 hours on 8 threads (stage times of the release clone and run9).
+  byte (runs/run9.rst). The clean run itself then matched run9 byte for byte through its swap stage. Its fix
+  stage, final stage, views, sign-off run and own checks had not run when this was written. The clean run takes about 13 hours on 8 threads (stage times of the release clone and run9).
 - the swap stage's hold floor guards only the swapped cells' own hold paths (review table row 37); hold at FF is
   +5.4 ps in run9.
 - the ECO stage routes every net again, the clock's too; its optional route rounds for the changed nets alone look
