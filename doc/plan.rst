@@ -717,7 +717,7 @@ Protocol models
 
 The miss, merge, fill and invalidation protocol is checked by two Murphi models in ``model/``, run with
 ``make model`` outside CI (Rumur, verifier compiled with ``-O2 -mcx16``, two threads). Each run is
-limited to five minutes and fails on any error, time-out or crash. ``make -C model faults`` injects ten
+limited to five minutes, ``pipeline-passes`` to ten, and fails on any error, time-out or crash. ``make -C model faults`` injects ten
 faults, one at a time, and passes only when each is caught with a counterexample.
 
 Both models use the smallest configuration in which requests collide: two ports with two slots, one bank
@@ -773,7 +773,7 @@ minutes. The pipeline model leaves out the contents of the micro-caches, invalid
 bank, and allows four lookups per run that miss in the micro-cache. A micro-cache hit is presented only at
 the port that holds a turn without a reservation, because that is the one port whose idle state the tracker
 reads. It reaches neither the bank nor the tracker, is answered in order, and is not counted among the
-lookups. ``pipeline-passes`` leaves the micro-cache hits out. With one bank at most one miss reaches the
+lookups. With one bank at most one miss reaches the
 tracker a cycle, so the order of misses refused in the same cycle is not modeled. The working copy of
 ``CLUSTER`` is not modeled. Back-to-back fills to one bank three cycles apart are covered by a bank
 assertion, not by the models.
@@ -800,15 +800,15 @@ turns for longer runs.
      - Result
    * - messages
      - 1,117,640
-     - 86 s
+     - 78 s
      - no error
    * - pipeline
      - 404,800
-     - 162 s
+     - 131 s
      - no error
    * - pipeline-passes
-     - 3,166,370
-     - 269 s
+     - 3,714,848
+     - 300 s
      - no error
    * - pipeline, ``TURNS`` false
      - 216,053
@@ -847,6 +847,7 @@ micro-cache hits, the fault is not caught, because such a turn ends at the port'
 goes idle. Each part of the rule was also switched off alone in a copy of the model, and each copy failed after 26
 cycles.
 
-With the micro-cache hits, ``pipeline`` reached 404,800 states in 162 s. ``pipeline-passes`` reached 3,714,848 states
-in 348 s with them and 3,166,370 states in 269 s without them, so that run leaves them out. The machine was loaded,
-and on it the run of ``pipeline-passes`` before the change also stopped at the limit, after 3.25 million states.
+With the micro-cache hits, ``pipeline`` reached 404,800 states and ``pipeline-passes`` 3,714,848 states, against
+3,166,370 without them. On two cores of their own beside a flow run, ``pipeline-passes`` took 272 s with the hits and
+267 s without them, and on a more loaded machine 348 s with them, so it runs with the hits and a limit of ten minutes. The first three rows of the table are
+from one ``make model`` beside a flow run.

@@ -34,17 +34,18 @@ $(MODELS): %: tlb_%.m | $(BUILD)
 	grep 'states, ' $(BUILD)/$@.log
 
 # The pass bound is checked again with five lookups. The liveness proof does not finish at that size and is
-# turned off, so this run checks the invariants only. Micro-cache hits take no entry and are left out, to
-# keep the run within the time limit.
+# turned off, so this run checks the invariants only. With the micro-cache hits it takes about 270 s on an idle
+# machine, so it gets twice the time limit of the other runs.
+PASSES_TIME_LIMIT ?= 600
+
 pipeline-passes: tlb_pipeline.m | $(BUILD)
-	sed -e 's/^\(  LOOKUPS:\).*;/\1 5;/' -e 's/^\(  PROVE_LIVENESS:\).*;/\1 false;/' \
-	  -e 's/^\(  MICRO_HITS:\).*;/\1 false;/' $< > $(BUILD)/$@.m
+	sed -e 's/^\(  LOOKUPS:\).*;/\1 5;/' -e 's/^\(  PROVE_LIVENESS:\).*;/\1 false;/' $< > $(BUILD)/$@.m
 	grep -q '^  LOOKUPS: 5;' $(BUILD)/$@.m
 	grep -q '^  PROVE_LIVENESS: false;' $(BUILD)/$@.m
-	grep -q '^  MICRO_HITS: false;' $(BUILD)/$@.m
+	grep -q '^  MICRO_HITS: true;' $(BUILD)/$@.m
 	$(RUMUR) $(RUMUR_FLAGS) $(BUILD)/$@.m --output $(BUILD)/$@.c
 	$(CC) $(CFLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
-	timeout $(TIME_LIMIT) $(BUILD)/$@ > $(BUILD)/$@.log 2>&1 || { tail -n 40 $(BUILD)/$@.log; exit 1; }
+	timeout $(PASSES_TIME_LIMIT) $(BUILD)/$@ > $(BUILD)/$@.log 2>&1 || { tail -n 40 $(BUILD)/$@.log; exit 1; }
 	grep -A 4 '^Status' $(BUILD)/$@.log
 	grep 'states, ' $(BUILD)/$@.log
 

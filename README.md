@@ -144,9 +144,9 @@ known to fail):
   clock buffers; the parallel-prefix ranking of branch tracker-rank (runs/run8.rst) is not merged or routed.
 - the bench draws every process's stimulus from one random state, so the synthesized and the final netlist get
   different stimulus in gate simulation (review table row 35).
-- the pipeline model presents micro-cache hits only at a port that holds a turn without a reservation, and
-  `pipeline-passes` leaves them out to stay within five minutes (doc/plan.rst, Protocol models); `pipeline-passes`
-  itself ends close to that limit on a loaded machine.
+- the pipeline model presents micro-cache hits only at a port that holds a turn without a reservation
+  (doc/plan.rst, Protocol models). `pipeline-passes` now includes them and has ten minutes, since it took 300 s in
+  the last `make model`.
 
 ## After 1.0
 
