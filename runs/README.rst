@@ -5,7 +5,8 @@ One row for each run that decided something. Timing is in the func mode at SS (s
 run's own reports. A dash means that the stage does not give the figure.
 
 signoff.csv is written by ``signoff run --record`` and is not edited by hand. It holds the figures of run9's complete
-sign-off run at c713f36, and the record check of a release run compares against it.
+sign-off run at c713f36, which the clean-checkout ``make signoff`` wrote again unchanged, and the record check of a
+release run compares against it.
 
 .. list-table::
    :header-rows: 1
@@ -320,6 +321,15 @@ sign-off run at c713f36, and the record check of a release run compares against 
    * - run9: complete sign-off of the fixed database (run9.rst)
      - e1c6735 (fix stage), 39a1a77 (final stage), sign-off command at c713f36
      - sign-off PASS (28 groups passed)
+     - +3.4 ps (sign-off)
+     - 0
+     - +5.4 ps
+     - -
+     - 0 (sign-off deck and router)
+     - 16,059
+   * - run9: make signoff from a clean checkout (run9.rst)
+     - c713f36 (synthesis to swap), 37bbb89 (fix to own checks)
+     - sign-off PASS (28 groups passed), own checks 7 of 7
      - +3.4 ps (sign-off)
      - 0
      - +5.4 ps

@@ -235,7 +235,8 @@ router and deck violations (103 of 513 windows), gate simulation 24 of 24, and m
 survivors of review rows 22 and 29. The run's figures are in runs/signoff.csv.
 
 This database was not built by ``make signoff`` from a clean checkout: the release clone's stages up to the ECO stage,
-then the swap and fix stages and the final stage each ran by hand from worktrees of main, as above.
+then the swap and fix stages and the final stage each ran by hand from worktrees of main, as above. The
+clean-checkout ``make signoff`` below later wrote the same database byte for byte.
 
 The project's own checks on the same database, from the worktree at a074162 with the stages taken as built: static
 drop set-up 189 s, scan flush 196 s, four-state reset check, SLVT share, floorplan check 51 s, final memories and the
@@ -256,6 +257,80 @@ was as above, and its 9_fix.odb is byte-identical to run9's (its SPEF differs on
 make's eight threads writes run9's swap and fix databases from the release clone's ECO database.
 
 The clean-checkout run then went on through its ECO stage (8,623 s) and swap stage (730 s), and its 9_eco.odb and
-9_swap.odb are byte-identical to the release clone's ECO database and run9's swap database. Its fix stage was running
-when this was written. Stage times (build/signoff/times.txt of that clone): synthesis 392 s, floorplan 42, grid 169,
-scan 128, global placement 949, placement 898, clock tree 3,025, global route 5,162, route 6,345, ECO 8,623, swap 730.
+9_swap.odb are byte-identical to the release clone's ECO database and run9's swap database.
+
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` in a clean clone, the project's sign-off procedure, ran in two parts. The first, at
+c713f36, built every stage from synthesis to the swap stage and was stopped by the end of a session during the fix
+stage. The second, at 37bbb89, kept those stages by the content hashes of their inputs (the commits between change
+only the pipeline model, documents and run records) and ran the fix, final and views stages, the sign-off command and
+the project's own checks. Stage times from the clone's build/signoff/times.txt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - stage
+     - time
+   * - synthesis
+     - 392 s
+     - route
+     - 6,345 s
+   * - floorplan
+     - 42 s
+     - ECO
+     - 8,623 s
+   * - grid
+     - 169 s
+     - swap
+     - 730 s
+   * - scan
+     - 128 s
+     - fix
+     - 3,424 s
+   * - global placement
+     - 949 s
+     - final
+     - 1,096 s
+   * - placement
+     - 898 s
+     - views
+     - 1,221 s
+   * - clock tree
+     - 3,025 s
+     - sign-off command
+     - 9,978 s
+   * - global route
+     - 5,162 s
+     - own checks
+     - 772 s
+
+Every database of the chain matches run9's byte for byte: 9_fix.odb and final.odb, and the final netlist and DEF. The
+GDS differs only in the dates of its library and structure records, and the final SPEF only in its date line. The
+three Liberty views hold the same lines, with the two setup arcs of ``reg_rst_n`` written in the other order.
+
+The sign-off command (``signoff run signoff/pokhara_tlb.toml -j 8 --record``, within the make rule) ended after 9,978 s
+with **SIGNOFF PASS**:
+
+.. code-block:: none
+
+   PASS  slack        36 of 36 items passed, 3226 s
+   PASS  sdc          21 of 21 items passed, 8976 s
+   PASS  ir           2 of 2 items passed, 9535 s
+   PASS  routing      6 of 6 items passed, 9963 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS pokhara_tlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of the complete sign-off run above: setup +3.4 ps at SS, hold +5.4 ps at FF, port registers
+57.8 ps from the mean at SS, worst slew 302.6 ps, static drop 1.92% on VDD, 70.67 mW, die 49,418.7 um2 against the
+49,900 um2 goal, 0 router and deck violations, gate simulation 24 of 24, coverage 100% of lines and 99.7% of branches,
+mutants 30 of 30 and control mutants 18 of 20. The runs/signoff.csv that it wrote is the committed one, unchanged, and
+the worst paths from its timing reports (scripts/worst_paths.py) are those of runs/run9_fix_paths.txt. The timing
+audit took 45 minutes in the func mode and 47 in the shift mode.
+
+The project's own checks then passed on the final database, 7 of 7 (``signoff: 0 of 8 judgements failed``, the
+sign-off command's run being the eighth): static drop set-up 187 s, scan flush through all 16 chains 184 s, four-state
+reset check 2 s, SLVT share 19 s, floorplan check 46 s, final memories 8 s and the views' read-back 326 s.

@@ -17,35 +17,33 @@ the crossbars (yellow) in the south band, the tracker (magenta) and the invalida
 north band, and the two bus stages (dark green) in the west and east columns. The tracker also reaches down the
 channel west of the middle macros to the crossbars.
 
-## Since 1.0: run9
+## Sign-off
 
-run9 closes the release database's setup and port-register misses without moving a cell: two new stages follow the
-ECO stage (runs/run9.rst). The swap stage (flow/swap.tcl) swaps LVT cells to their SLVT twins in place, first on the
-setup paths within 5 ps of failing and then, one trial at a time against setup, hold and the port registers' offset
-from the mean, the clock buffers that launch those paths; it kept 250 data-path cells and two clock buffers of the
-free register tree. The fix stage (flow/fix.tcl) gives the one net over the slew limit a stronger driver (OR4x1 to
-OR4x2) and routes only that cell's nets again, in the same session.
+**The block is signed off.** `make signoff SIGNOFF_JOBS=8` from a clean checkout gave **SIGNOFF PASS** (28 groups
+passed; frozen, antenna, rebuilt, levels, faults and record do not apply), and the project's own checks after it
+passed 7 of 7. The run built every stage from synthesis to the swap stage at c713f36 and was stopped in the fix
+stage. Started again at 37bbb89, whose changes since c713f36 are the pipeline model, documents and run records, it
+kept those stages by the hashes of their inputs and ran the rest. Stages, sign-off command and own checks took 11.9
+hours on eight threads, the sign-off command 9,978 s of them (runs/run9.rst, Sign-off from a clean checkout). Setup is met by 3.4 ps at SS, hold by 5.4 ps at
+FF, the port registers lie within 57.8 ps of their clock's mean at SS against 62.5 ps, no signal pin is over the
+slew limit, the static drop is 1.92% at TT, and the die is 49,419 um2 against the locked goal of 49,900 um2. Every
+database that the run wrote matches, byte for byte, the one that the complete sign-off run of run9 judged, so the
+figures of the two runs are the same.
 
-Both stages ran on the release clone's ECO database (make signoff at dc590d3, design of 419c1b7), by hand from
-worktrees of main with the stages' own commands, and the final stage of 39a1a77 then wrote the database, GDS and
-parasitics. main's chain is release 1.0's stages with the swap and fix stages after them: run7's route-stage branch
-moves left setup at -183 ps after its ECO stage (runs/run7.rst), and main returned to release 1.0's route and ECO
-stages at 55deb1c.
-
-**run9's database is signed off by the sign-off command.** `signoff run signoff/pokhara_tlb.toml -j 8 --record` at
-c713f36 on it gave **SIGNOFF PASS** after 11,774 s: 28 groups passed, and frozen, antenna, rebuilt, levels, faults and
-record do not apply. Setup is met by 3.4 ps at SS, hold by 5.4 ps at FF, the port registers lie within 57.8 ps of
-their clock's mean at SS against 62.5 ps, no signal pin is over the slew limit, and the static drop is 1.92% at TT
-(runs/run9.rst). The database was not built by `make signoff` from a clean checkout, the project's sign-off
-procedure, so the block as a whole is not signed off yet. A clean-checkout `make signoff` of c713f36 was started beside the sign-off run. Through its swap stage it
-wrote databases identical, byte for byte, to the release clone's and run9's, and its fix stage was running when
-this was written.
+This is run9 (runs/run9.rst), which closes the release database's setup and port-register misses without moving a
+cell, by two stages after the ECO stage. The swap stage (flow/swap.tcl) swaps LVT cells to their SLVT twins in place,
+first on the setup paths within 5 ps of failing and then, one trial at a time against setup, hold and the port
+registers' offset from the mean, the clock buffers that launch those paths. It kept 250 data-path cells and two
+clock buffers of the free register tree. The fix stage (flow/fix.tcl) gives the one net over the slew limit a
+stronger driver (OR4x1 to OR4x2) and routes only that cell's nets again, in the same session. The chain is release
+1.0's stages with the swap and fix stages after them. run7's route-stage branch moves left setup at -183 ps after
+its ECO stage (runs/run7.rst), and main returned to release 1.0's route and ECO stages at 55deb1c.
 
 Earlier sign-off runs of run9's databases did not end with a verdict of the design. The swap stage's run (cd0944b)
 ended with SIGNOFF FAIL on routing markers from patches that the final stage had dropped (fixed at 39a1a77) and on a
 time-out of the single-threaded timing audit at 60 minutes. The sign-off configuration now gives every tool six
-times its base time-out (`patience = 6`), and the audit of the func mode took 59 minutes in the passing run. The fix
-stage's first run (ed3dcd3) was stopped before its audit ended.
+times its base time-out (`patience = 6`). The audit then took 59 minutes in the func mode in the complete run on
+run9's hand-built database, and 45 minutes in the clean-checkout run.
 
 ## Release 1.0
 
@@ -77,38 +75,39 @@ not been found (runs/release.rst).
 
 ## Targets and results
 
-Figures come from run9's complete sign-off run at c713f36 ("run9, sign-off") unless another run is named
-(runs/run9.rst). runs/README.rst lists every run with its commit, and runs/run9_fix_paths.txt holds the worst setup
-and hold path of each mode and corner.
+Figures come from the sign-off command's run within the clean-checkout `make signoff` ("make signoff") unless
+another run is named (runs/run9.rst). Its report holds the same items as that of run9's complete sign-off run at
+c713f36, check for check. runs/README.rst lists every run with its commit, and runs/run9_fix_paths.txt holds the
+worst setup and hold path of each mode and corner.
 Paths through the macros rest on the memory's typical-only view with a 10% derate, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock at SS with OCV and 38 ps uncertainty | 1.25 ns, setup met | +3.4 ps at SS, +201.9 ps at TT, +266.6 ps at FF | run9, sign-off |
+| fabric clock at SS with OCV and 38 ps uncertainty | 1.25 ns, setup met | +3.4 ps at SS, +201.9 ps at TT, +266.6 ps at FF | make signoff |
 | | | -28.9 ps, 93 endpoints, TNS 1,245 ps (tracker allocation), before the swap stage | release, sign-off |
-| hold at every corner | met | +13.0 ps at SS, +13.5 ps at TT, +5.4 ps at FF | run9, sign-off |
-| signal slew | at most 320 ps | no pin over at any corner (worst 302.6 ps at SS) | run9, sign-off |
+| hold at every corner | met | +13.0 ps at SS, +13.5 ps at TT, +5.4 ps at FF | make signoff |
+| signal slew | at most 320 ps | no pin over at any corner (worst 302.6 ps at SS) | make signoff |
 | | | 3 pins over at SS (worst 338.9 ps), before the fix stage | run9 swap, sign-off |
-| signal capacitance | within Liberty's limits | passed (worst 10.3 fF against 23.0 fF) | run9, sign-off |
-| port registers against the mean clock arrival | within 30 ps (plan), 62.5 ps (sign-off) | 57.8 ps at SS, 55.5 ps at TT, 54.0 ps at FF, none of 2,266 over | run9, sign-off |
+| signal capacitance | within Liberty's limits | passed (worst 10.3 fF against 23.0 fF) | make signoff |
+| port registers against the mean clock arrival | within 30 ps (plan), 62.5 ps (sign-off) | 57.8 ps at SS, 55.5 ps at TT, 54.0 ps at FF, none of 2,266 over | make signoff |
 | | | 66.9 ps at SS, 33 of 2,266 over (north registers late), before the swap stage | release, sign-off |
-| clock-pin slew at TT | at most 60 ps | 52.2 ps | run9, sign-off |
-| static IR drop at TT, bumps 50 um apart | at most 3% per rail | 1.92% on VDD (13.4 mV), 1.64% on VSS | run9, sign-off |
-| power at TT with the workload's activity | - | 70.7 mW (42.5 mW of it the macros, 8.6 mW the clock, 1.4 mW leakage) | run9, sign-off |
-| DRC and LVS | kit deck, no class beyond a stock block's | LVS passed; DRC passed on 103 of 513 windows; 0 router violations, 0 opens and shorts | run9, sign-off |
-| final netlist against the RTL | sign-off rtl and equiv | both passed (rtl: 1,213 of 49,127 compare points rest on 20,000 random cycles) | run9, sign-off |
-| gate simulation | every bench run on both netlists | 24 of 24 passed | run9, sign-off |
-| micro-cache hit latency | at most 3 cycles | 3 | run9, sign-off (bench) |
-| shared-cache hit latency | at most 7 cycles | 7 | run9, sign-off (bench) |
+| clock-pin slew at TT | at most 60 ps | 52.2 ps | make signoff |
+| static IR drop at TT, bumps 50 um apart | at most 3% per rail | 1.92% on VDD (13.4 mV), 1.64% on VSS | make signoff |
+| power at TT with the workload's activity | - | 70.7 mW (42.5 mW of it the macros, 8.6 mW the clock, 1.4 mW leakage) | make signoff |
+| DRC and LVS | kit deck, no class beyond a stock block's | LVS passed; DRC passed on 103 of 513 windows; 0 router violations, 0 opens and shorts | make signoff |
+| final netlist against the RTL | sign-off rtl and equiv | both passed (rtl: 1,213 of 49,127 compare points rest on 20,000 random cycles) | make signoff |
+| gate simulation | every bench run on both netlists | 24 of 24 passed | make signoff |
+| micro-cache hit latency | at most 3 cycles | 3 | make signoff (bench) |
+| shared-cache hit latency | at most 7 cycles | 7 | make signoff (bench) |
 | micro lookups a cycle | 8 | 8.000 | bench `+test=workload` |
 | shared lookups a cycle | 4 | 4.000 (3.355 on random pages) | bench `+test=workload` |
 | SLVT share | at most 25% of cells | 13.9% | run9, swap stage |
 | outline and utilization | about 1.4:1 at 52% | core 257.90 x 184.14 um (1.401:1), 51.9% at the floorplan | release, floorplan |
-| die area (locked goal) | at most 49,900 um2 | 49,419 um2 (262.224 x 188.460 um) | run9, sign-off |
-| signal layers | M1 to M7 for signals, M8 and M9 for power | no signal wire on M8 or M9 | run9, sign-off |
+| die area (locked goal) | at most 49,900 um2 | 49,419 um2 (262.224 x 188.460 um) | make signoff |
+| signal layers | M1 to M7 for signals, M8 and M9 for power | no signal wire on M8 or M9 | make signoff |
 | planned size | about 47,000 placed instances | 93,769 cells placed before the tree, 108,067 after the ECO; taps and fill aside | release |
-| coverage | 90% of lines and branches | passed (3 of 3) | run9, sign-off |
-| mutants | sign-off's bars | passed; two survivors change nothing at the pins (review table rows 22 and 29) | run9, sign-off |
+| coverage | 90% of lines and branches | passed (3 of 3) | make signoff |
+| mutants | sign-off's bars | passed; two survivors change nothing at the pins (review table rows 22 and 29) | make signoff |
 
 The synthesized netlist is about twice the planned size even with the smallest micro-cache (four entries), with
 the function neither cut nor padded (doc/plan.rst, First synthesis). The sign-off command's size check allows 1.5
@@ -124,29 +123,37 @@ with the ECO, swap and fix stages on the routed block; the hand-off views with a
 views-readback`, failing demonstration `make views-readback-fails`), which now passes on the release's views and on
 run9's (review table row 36); the hand-off record (`make handoff-record`); the project's own checks (scan flush
 through all 16 chains, four-state reset check, SLVT share, floorplan and scan targets, the static drop set-up, no
-withdrawn memory in the synthesized and the final netlist), each seen to fail on a bad input, and all passing on
-run9's swap database. Every group of the sign-off command passes on run9's database (SIGNOFF PASS), and the project's own checks pass on
-it, 7 of 7 with the views built from it (runs/run9.rst).
+withdrawn memory in the synthesized and the final netlist), each seen to fail on a bad input; and sign-off itself:
+`make signoff` from a clean checkout gives SIGNOFF PASS, and the project's own checks after it pass 7 of 7
+(runs/run9.rst, Sign-off from a clean checkout).
 
 Open (details in runs/run9.rst, runs/run7.rst and doc/design_review.rst; signoff/pending is empty, since nothing is
 known to fail):
 
-- `make signoff` from a clean checkout has not ended. run9's stages ran by hand on the release clone's ECO database.
-  The clean run's databases matched the release clone's byte for byte through the route stage, and the swap and fix
-  stages, run again on make's eight threads from the release clone's ECO database, wrote run9's databases byte for
-  byte (runs/run9.rst). The clean run itself then matched run9 byte for byte through its swap stage. Its fix
-  stage, final stage, views, sign-off run and own checks had not run when this was written. The clean run takes about 13 hours on 8 threads (stage times of the release clone and run9).
+- the workload run's last check, that the parity error armed before its mixed traffic is counted, fails with
+  `+seed=6` and `+seed=8` ("workload mix: armed parity error never counted"), while seeds 1 to 5 and 7 pass (the
+  sign-off command's bench build of 37bbb89). The run list uses the default seed, which passes. The bench is at
+  fault, not the design. In both failing runs an invalidation by ID clears the corrupted way before any lookup reads
+  it (seed 6: bank 3, set 0x1b, at cycle 13,856; seed 8: bank 0, set 0x22, at cycle 13,610), and the Interface
+  document (Parity injection) counts an error only when a lookup reads the way. Branch bench-streams replaces the
+  check with an exact count on a set that the traffic cannot reach, and passes `+test=workload` with seeds 1 to 10.
+  It also states the outcome for a cleared or overwritten corrupted entry in the Interface document.
+- the bench draws every process's stimulus from one random state, so the synthesized and the final netlist get
+  different stimulus in gate simulation (review table row 35). Branch bench-streams gives every process its own
+  stream. There the stimulus at the block's pins is the same on the RTL and on both netlists, gate simulation passed
+  24 of 24 at ed538fe, and the bench, coverage and mutants groups passed at 7a1646b. The branch changes the
+  workload's activity and with it the power and drop figures, so it is not merged into the signed-off tree. It waits
+  for the next complete run.
 - the swap stage's hold floor guards only the swapped cells' own hold paths (review table row 37); hold at FF is
-  +5.4 ps in run9.
+  +5.4 ps.
 - the ECO stage routes every net again, the clock's too; its optional route rounds for the changed nets alone look
   for the unreachable pin in the router's error, which names only DRT-1231 (review table row 38).
 - the tracker's allocation path is still one cycle, and run9 meets it by 3.4 ps at SS with SLVT cells and two faster
   clock buffers; the parallel-prefix ranking of branch tracker-rank (runs/run8.rst) is not merged or routed.
-- the bench draws every process's stimulus from one random state, so the synthesized and the final netlist get
-  different stimulus in gate simulation (review table row 35).
 - the pipeline model presents micro-cache hits only at a port that holds a turn without a reservation
   (doc/plan.rst, Protocol models). `pipeline-passes` now includes them and has ten minutes, since it took 300 s in
   the last `make model`.
+- `signoff run --release` has not been run on the signed-off database.
 
 ## After 1.0
 
@@ -196,14 +203,14 @@ whole CI took 915 s (commit cdfdb30), 1,094 s (commit 1681feb) and 864 s (commit
 passed; a clean clone of ddb038c took 1,252 s (13 passed) on six cores while two flow runs held the other nine, and
 one of main at 0f1dc0a took 1,184 s (13 passed) on seven cores beside a global route, and one of e1c6735 took
 1,391 s (13 passed) on four cores beside two sign-off runs and the fix stage, and one of 9052e41 took 1,070 s
-(13 passed) on seven cores beside the route stage of a clean-checkout `make signoff`. The critical path is
+(13 passed) on seven cores beside the route stage of a clean-checkout `make signoff`, and one of 11f7104
+took 901 s (13 passed) on eleven cores beside that run's timing audit. The critical path is
 synthesis (303 to 347 s), floorplan, grid and scan (267 s), global placement (to 767 to 876 s from the start) and the
 early sign-off run (148 to 218 s); the function step (580 s) and the scan flushes run beside it.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the views, runs the sign-off command and the
-project's own checks, and writes the time of each stage to build/signoff/times.txt. On 8 threads that is about 13
-hours, summed from the release clone's stage times (3 hours to global route, 1.7 for detailed routing, 2.6 for the
-ECO stage's whole reroute), run9's (swap about 35 minutes on four threads, fix 3,927 s of detailed routing on seven)
-and its complete sign-off run (11,774 s on 8 jobs).
+project's own checks, and writes the time of each stage to build/signoff/times.txt. With `SIGNOFF_JOBS=8` it took
+42,954 s (11.9 hours) in a clean clone, 9,978 s of it the sign-off command (runs/run9.rst, Sign-off from a clean
+checkout). A stage whose inputs' content is unchanged is kept, so a stopped run goes on from the stage it was in.
 Other targets: `make bench`, `make model`, `make place`, `make views`, `make views-readback`, `make handoff-record`,
 `make pictures`, `make unit-picture`, `make function`.
