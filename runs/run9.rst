@@ -334,3 +334,10 @@ audit took 45 minutes in the func mode and 47 in the shift mode.
 The project's own checks then passed on the final database, 7 of 7 (``signoff: 0 of 8 judgements failed``, the
 sign-off command's run being the eighth): static drop set-up 187 s, scan flush through all 16 chains 184 s, four-state
 reset check 2 s, SLVT share 19 s, floorplan check 46 s, final memories 8 s and the views' read-back 326 s.
+
+runs/run9_groute_congestion.png is the congestion map of the clean run's global-route database (``make pictures
+FLOW_PICTURE_DB=build/flow/7_groute.odb``, whose own global route uses M2 to M7 at an adjustment of 0.25). That
+route had no overflow on any layer, with 30.4% of the capacity used (M2 43.3%, M3 40.6%, M4 33.7%, M5 20.3%, M6
+32.3%, M7 6.1%) and 1,288,954 um of wire. The macros read as full because they block the lower layers. The busiest
+free areas are the south band under the crossbars and the channels between the macros. The same command on the
+routed 9_fix.odb draws no heat map, since its global route finds every net routed already.

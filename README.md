@@ -204,7 +204,8 @@ passed; a clean clone of ddb038c took 1,252 s (13 passed) on six cores while two
 one of main at 0f1dc0a took 1,184 s (13 passed) on seven cores beside a global route, and one of e1c6735 took
 1,391 s (13 passed) on four cores beside two sign-off runs and the fix stage, and one of 9052e41 took 1,070 s
 (13 passed) on seven cores beside the route stage of a clean-checkout `make signoff`, and one of 11f7104
-took 901 s (13 passed) on eleven cores beside that run's timing audit. The critical path is
+took 901 s (13 passed) on eleven cores beside that run's timing audit, and one of 6ace6c1 took 1,115 s (13
+passed) on the whole machine. The critical path is
 synthesis (303 to 347 s), floorplan, grid and scan (267 s), global placement (to 767 to 876 s from the start) and the
 early sign-off run (148 to 218 s); the function step (580 s) and the scan flushes run beside it.
 
