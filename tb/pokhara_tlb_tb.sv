@@ -329,17 +329,18 @@ module pokhara_tlb_tb;
 
   // pages
 
-  function automatic logic [27:0] random_ppn();
-    return 28'(random32());
+  function automatic logic [27:0] random_ppn(int stream = STREAM_SEQUENCE);
+    return 28'(random32(stream));
   endfunction
 
-  function automatic page_t new_page(int bank, logic [7:0] asid, logic [1:0] perm = 2'b11);
+  function automatic page_t new_page(int bank, logic [7:0] asid, logic [1:0] perm = 2'b11,
+                                     int stream = STREAM_SEQUENCE);
     page_t page;
     page.vpn = {1'b0, 29'(page_counter), 2'(bank)};
     page.asid = asid;
     page.large_page = 1'b0;
     page_counter++;
-    model.map_4k(asid, page.vpn, random_ppn(), perm, now);
+    model.map_4k(asid, page.vpn, random_ppn(stream), perm, now);
     return page;
   endfunction
 
@@ -362,17 +363,17 @@ module pokhara_tlb_tb;
     return page;
   endfunction
 
-  function automatic logic [43:0] address_of(page_t page, int sub_page = -1);
+  function automatic logic [43:0] address_of(page_t page, int sub_page = -1, int stream = STREAM_SEQUENCE);
     logic [31:0] vpn;
     vpn = page.vpn;
     if (page.large_page)
-      vpn[8:0] = (sub_page >= 0) ? 9'(sub_page) : 9'(random32());
-    return {vpn, 12'(random32())};
+      vpn[8:0] = (sub_page >= 0) ? 9'(sub_page) : 9'(random32(stream));
+    return {vpn, 12'(random32(stream))};
   endfunction
 
   function automatic void remap(page_t page);
     logic [1:0] perm;
-    perm = chance(85) ? 2'b11 : (chance(50) ? 2'b01 : 2'b10);
+    perm = chance(STREAM_SEQUENCE, 85) ? 2'b11 : (chance(STREAM_SEQUENCE, 50) ? 2'b01 : 2'b10);
     if (page.large_page)
       model.map_2m(page.asid, page.vpn, random_ppn(), perm, now);
     else
@@ -381,7 +382,7 @@ module pokhara_tlb_tb;
 
   function automatic logic [1:0] random_access();
     int pick;
-    pick = random_range(0, 99);
+    pick = random_range(STREAM_SEQUENCE, 0, 99);
     if (pick < 78)
       return ACCESS_READ;
     if (pick < 92)
@@ -406,8 +407,9 @@ module pokhara_tlb_tb;
     return lookup.tag;
   endfunction
 
-  function automatic void send_page(int port, page_t page, longint not_before = 0, logic [1:0] access = ACCESS_READ);
-    void'(send(port, address_of(page), page.asid, access, not_before));
+  function automatic void send_page(int port, page_t page, longint not_before = 0, logic [1:0] access = ACCESS_READ,
+                                    int stream = STREAM_SEQUENCE);
+    void'(send(port, address_of(page, -1, stream), page.asid, access, not_before));
   endfunction
 
   task automatic cycles(int count);
@@ -479,7 +481,7 @@ module pokhara_tlb_tb;
   function automatic void release_all_walks(int low, int high);
     foreach (walks[i])
       if (walks[i].due == NEVER)
-        walks[i].due = now + longint'(random_range(low, high));
+        walks[i].due = now + longint'(random_range(STREAM_SEQUENCE, low, high));
   endfunction
 
   function automatic int walks_for(logic [31:0] vpn, logic [7:0] asid);
@@ -617,13 +619,17 @@ module pokhara_tlb_tb;
   // resets
 
   // reset pins change a quarter period after an edge, or at a random point of the cycle, never at an edge
-  task automatic drive_fabric_reset(logic level, bit random_edge);
-    #(clk_period_ns * (random_edge ? real'(random_range(5, 95)) / 100.0 : 0.25));
+  function automatic real reset_point(bit random_edge);
+    return random_edge ? real'(random_range(STREAM_SEQUENCE, 5, 95)) / 100.0 : 0.25;
+  endfunction
+
+  task automatic drive_fabric_reset(logic level, real point);
+    #(clk_period_ns * point);
     rst_n = level;
   endtask
 
-  task automatic drive_register_reset(logic level, bit random_edge);
-    #(reg_period_ns * (random_edge ? real'(random_range(5, 95)) / 100.0 : 0.25));
+  task automatic drive_register_reset(logic level, real point);
+    #(reg_period_ns * point);
     reg_rst_n = level;
   endtask
 
@@ -643,7 +649,7 @@ module pokhara_tlb_tb;
   task automatic fabric_reset_assert(bit random_edge);
     wait_foreign_walks();
     @(posedge clk);
-    drive_fabric_reset(1'b0, random_edge);
+    drive_fabric_reset(1'b0, reset_point(random_edge));
     fabric_quiet_from = NEVER;
     model.fabric_reset(now + 1);
   endtask
@@ -651,7 +657,7 @@ module pokhara_tlb_tb;
   // The expectations change only once rst_n has risen, between clock edges. Changed in the release edge's own
   // time step, they raced the walker model's sampling of a request of the old epoch on that edge.
   task automatic fabric_reset_release(bit random_edge);
-    drive_fabric_reset(1'b1, random_edge);
+    drive_fabric_reset(1'b1, reset_point(random_edge));
     walks_become_foreign();
     if (epoch_known)
       epoch = !epoch;
@@ -661,10 +667,10 @@ module pokhara_tlb_tb;
 
   task automatic register_reset(int length, bit random_edge = 1'b0);
     @(posedge reg_clk);
-    drive_register_reset(1'b0, random_edge);
+    drive_register_reset(1'b0, reset_point(random_edge));
     cluster = 3'd0;
     repeat (length) @(posedge reg_clk);
-    drive_register_reset(1'b1, random_edge);
+    drive_register_reset(1'b1, reset_point(random_edge));
     ctrl_value = CTRL_RESET;
     if (!fill_enable)
       banks_forget("shared-cache enable set by reg_rst_n");
@@ -673,7 +679,8 @@ module pokhara_tlb_tb;
   endtask
 
   // The pins of a joint reset are released on their own clocks by two processes that the reset tasks start and wait
-  // for. They are not forked, because Verilator loses the fork's state when it splits a large task.
+  // for. They are not forked, because Verilator loses the fork's state when it splits a large task. The lookups that
+  // the fabric one offers draw from its own stream.
   bit fabric_release_busy = 1'b0;
   bit register_release_busy = 1'b0;
   int fabric_release_edges;
@@ -687,14 +694,14 @@ module pokhara_tlb_tb;
     if (fabric_release_joint)
       joint_fabric_release(fabric_release_edges, fabric_release_offer);
     else
-      drive_fabric_reset(1'b1, 1'b0);
+      drive_fabric_reset(1'b1, 0.25);
     fabric_release_busy = 1'b0;
   end
 
   always begin
     wait (register_release_busy);
     repeat (register_release_edges) @(posedge reg_clk);
-    drive_register_reset(1'b1, 1'b0);
+    drive_register_reset(1'b1, 0.25);
     register_release_busy = 1'b0;
   end
 
@@ -709,13 +716,13 @@ module pokhara_tlb_tb;
   endtask
 
   task automatic joint_fabric_release(int clk_length, bit offer);
-    drive_fabric_reset(1'b1, 1'b0);
+    drive_fabric_reset(1'b1, 0.25);
     if (trace)
       $display("%0d joint reset: rst_n released after %0d clk edges", now, clk_length);
     fabric_quiet_from = now + READY_LATEST + 2;
     clear_counts();
     if (offer) begin
-      offer_through_reset();
+      offer_through_reset(STREAM_RELEASE);
       watch_first_ready("both resets");
     end
   endtask
@@ -762,23 +769,25 @@ module pokhara_tlb_tb;
   // random traffic
 
   function automatic page_t pick_page(int port);
-    if (unmapped_pool.size() > 0 && chance(3))
-      return unmapped_pool[random_range(0, unmapped_pool.size() - 1)];
-    return pool[random_range(0, pool.size() - 1)];
+    if (unmapped_pool.size() > 0 && chance(STREAM_SEQUENCE, 3))
+      return unmapped_pool[random_range(STREAM_SEQUENCE, 0, unmapped_pool.size() - 1)];
+    return pool[random_range(STREAM_SEQUENCE, 0, pool.size() - 1)];
   endfunction
 
   function automatic void build_pool(int pages, int large_pages, int asids);
     page_t page;
     for (int i = 0; i < pages; i++) begin
-      page = new_page(random_range(0, 3), 8'(random_range(1, asids)), chance(90) ? 2'b11 : 2'b01);
+      page = new_page(random_range(STREAM_SEQUENCE, 0, 3), 8'(random_range(STREAM_SEQUENCE, 1, asids)),
+                      chance(STREAM_SEQUENCE, 90) ? 2'b11 : 2'b01);
       pool.push_back(page);
     end
     for (int i = 0; i < large_pages; i++) begin
-      page = new_large_page(8'(random_range(1, asids)), chance(90) ? 2'b11 : 2'b01);
+      page = new_large_page(8'(random_range(STREAM_SEQUENCE, 1, asids)), chance(STREAM_SEQUENCE, 90) ? 2'b11 : 2'b01);
       pool.push_back(page);
     end
     for (int i = 0; i < pages / 16 + 1; i++)
-      unmapped_pool.push_back(new_unmapped(random_range(0, 3), 8'(random_range(1, asids))));
+      unmapped_pool.push_back(new_unmapped(random_range(STREAM_SEQUENCE, 0, 3),
+                                           8'(random_range(STREAM_SEQUENCE, 1, asids))));
   endfunction
 
   // lookups over the pool on every port for a number of cycles
@@ -788,7 +797,7 @@ module pokhara_tlb_tb;
     for (int p = 0; p < NUM_PORTS; p++) begin
       at = now + 2;
       while (at < now + length) begin
-        if (chance(percent)) begin
+        if (chance(STREAM_SEQUENCE, percent)) begin
           page = pick_page(p);
           void'(send(p, address_of(page), page.asid, random_access(), at));
         end
@@ -809,11 +818,11 @@ module pokhara_tlb_tb;
         INVAL_ADDRESS: remap(page);
         INVAL_ASID:
           foreach (pool[i])
-            if (pool[i].asid == page.asid && chance(30))
+            if (pool[i].asid == page.asid && chance(STREAM_SEQUENCE, 30))
               remap(pool[i]);
         default:
           foreach (pool[i])
-            if (chance(20))
+            if (chance(STREAM_SEQUENCE, 20))
               remap(pool[i]);
       endcase
     end
@@ -834,9 +843,9 @@ module pokhara_tlb_tb;
     walk.serial = walk_serial++;
     // an idle entry is forged only while no lookup is waiting, so no walk can be sent for it
     case (kind)
-      0: walk.id = {cluster + 3'd1, epoch, 4'(random32())};
-      1: walk.id = {cluster, !epoch, 4'(random32())};
-      default: walk.id = {cluster, epoch, 4'(random32())};
+      0: walk.id = {cluster + 3'd1, epoch, 4'(random32(STREAM_SEQUENCE))};
+      1: walk.id = {cluster, !epoch, 4'(random32(STREAM_SEQUENCE))};
+      default: walk.id = {cluster, epoch, 4'(random32(STREAM_SEQUENCE))};
     endcase
     foreach (walks[i])
       if (!walks[i].foreign && walks[i].id == walk.id)
@@ -852,18 +861,22 @@ module pokhara_tlb_tb;
   endfunction
 
   task automatic mixed_traffic(int length, int percent, int inval_every, int forge_every, bit with_registers);
-    counters_t values;
+    offer_page_traffic(length, percent);
+    run_traffic(length, inval_every, forge_every, with_registers);
+  endtask
+
+  // invalidations, forged responses and counter reads beside the lookups already offered
+  task automatic run_traffic(int length, int inval_every, int forge_every, bit with_registers);
     longint finish_at;
     finish_at = now + length;
-    offer_page_traffic(length, percent);
     while (now < finish_at && fatal == 0) begin
       cycles(1);
       if (inval_every > 0 && now - last_inval_done >= inval_every && inval_open == 0 && !inval_presenting && inval_to_send.size() == 0)
-        invalidate(2'(random_range(0, 3)), pool[random_range(0, pool.size() - 1)]);
+        invalidate(2'(random_range(STREAM_SEQUENCE, 0, 3)), pool[random_range(STREAM_SEQUENCE, 0, pool.size() - 1)]);
       if (forge_every > 0 && now % forge_every == 0)
-        forge_response(random_range(0, 1));
+        forge_response(random_range(STREAM_SEQUENCE, 0, 1));
       if (with_registers && now % 1024 == 0 && reg_ops.size() == 0 && !reg_busy)
-        reg_ops.push_back('{write: 1'b0, address: REG_COUNTERS + 8'(random_range(0, 9)), data: 32'd0});
+        reg_ops.push_back('{write: 1'b0, address: REG_COUNTERS + 8'(random_range(STREAM_SEQUENCE, 0, 9)), data: 32'd0});
     end
   endtask
 
@@ -986,7 +999,7 @@ module pokhara_tlb_tb;
     // shared hits on random banks, for reference
     for (int p = 0; p < NUM_PORTS; p++)
       for (int i = 0; i < RANDOM_PAGES; i++) begin
-        random_pages[p][i] = new_page(random_range(0, 3), 8'(p + 1));
+        random_pages[p][i] = new_page(random_range(STREAM_SEQUENCE, 0, 3), 8'(p + 1));
         send_page(p, random_pages[p][i]);
       end
     drain();
@@ -1006,7 +1019,6 @@ module pokhara_tlb_tb;
       rsp_ready_percent[p] = 90;
     walk_req_ready_percent = 90;
     inv_rsp_ready_percent = 80;
-    reg_write(REG_INJECT, 32'd1);
     mixed_traffic(2500, 70, 400, 700, 1'b1);
     drain();
     release_all_walks(1, 4);
@@ -1089,7 +1101,7 @@ module pokhara_tlb_tb;
         first = (offset + 4 + pair * 3) % NUM_PORTS;
         second = (first + 1 + pair * 4) % NUM_PORTS;
         walk_hold = 1'b1;
-        page = new_page(random_range(0, 3), 8'h15);
+        page = new_page(random_range(STREAM_SEQUENCE, 0, 3), 8'h15);
         send_page(first, page, now + 2);
         wait_walk(page.vpn, page.asid);
         due = now + 20;
@@ -1143,7 +1155,7 @@ module pokhara_tlb_tb;
     pages.delete();
     for (int p = 0; p < NUM_PORTS; p++)
       for (int i = 0; i < 4; i++) begin
-        pages.push_back(new_page(random_range(0, 3), 8'h18));
+        pages.push_back(new_page(random_range(STREAM_SEQUENCE, 0, 3), 8'h18));
         send_page(p, pages[pages.size() - 1], now + 2 + i);
       end
     cycles(300);
@@ -1226,7 +1238,7 @@ module pokhara_tlb_tb;
       foreach (pool[i])
         send_page(i % NUM_PORTS, pool[i]);
       drain();
-      invalidate(2'(k), pool[random_range(0, pool.size() - 1)]);
+      invalidate(2'(k), pool[random_range(STREAM_SEQUENCE, 0, pool.size() - 1)]);
       drain();
       foreach (pool[i])
         send_page((i + 3) % NUM_PORTS, pool[i]);
@@ -1511,10 +1523,10 @@ module pokhara_tlb_tb;
           for (int p = 0; p < NUM_PORTS; p++) begin
             helper = (p + 1) % NUM_PORTS;
             for (int i = 0; i < micro_entries; i++) begin
-              resident[p][i] = new_page(random_range(0, 3), 8'(8'h60 + p));
+              resident[p][i] = new_page(random_range(STREAM_SEQUENCE, 0, 3), 8'(8'h60 + p));
               send_page(helper, resident[p][i], now + 2 + i);
             end
-            incoming[p] = new_page(random_range(0, 3), 8'(8'h60 + p));
+            incoming[p] = new_page(random_range(STREAM_SEQUENCE, 0, 3), 8'(8'h60 + p));
             if (variant == 0)
               send_page(helper, incoming[p], now + 2 + micro_entries);
           end
@@ -1812,9 +1824,9 @@ module pokhara_tlb_tb;
   // resets in traffic
 
   // offered as the reset pin rises, so every transfer waits through the rest of the reset and the sweep
-  function automatic void offer_through_reset();
+  function automatic void offer_through_reset(int stream);
     for (int p = 0; p < NUM_PORTS; p++)
-      send_page(p, new_page(p % 4, 8'h91), 0);
+      send_page(p, new_page(p % 4, 8'h91, 2'b11, stream), 0, ACCESS_READ, stream);
     inval_to_send.push_back('{kind: INVAL_ASID, va: 44'd0, asid: 8'h92, not_before: 0});
   endfunction
 
@@ -1865,7 +1877,7 @@ module pokhara_tlb_tb;
     fabric_reset_assert(random_edge);
     repeat (length) @(posedge clk);
     fabric_reset_release(random_edge);
-    offer_through_reset();
+    offer_through_reset(STREAM_SEQUENCE);
     reg_ops.push_back('{write: 1'b0, address: REG_COUNTERS + 8'(C_LOOKUPS), data: 32'd0});
     reg_done = 1'b0;
     watch_first_ready(what);
@@ -1905,10 +1917,11 @@ module pokhara_tlb_tb;
     // rst_n alone in mid-traffic with long walks outstanding, then all sixteen entries reused
     set_cluster(3'd5);
     for (int round = 0; round < 2; round++) begin
-      mixed_traffic(300 + random_range(0, 200), 70, 0, 0, 1'b0);
+      mixed_traffic(300 + random_range(STREAM_SEQUENCE, 0, 200), 70, 0, 0, 1'b0);
       check(walks_open(1) > 0, "rst_n test: no walk outstanding at the reset");
       to_send_flush();
-      first_cycle_after_fabric_reset(round == 0 ? RST_MIN_CYCLES : random_range(RST_MIN_CYCLES, 12), round == 1, "rst_n alone");
+      first_cycle_after_fabric_reset(round == 0 ? RST_MIN_CYCLES : random_range(STREAM_SEQUENCE, RST_MIN_CYCLES, 12),
+                                     round == 1, "rst_n alone");
       reuse_all_entries("after rst_n alone");
       wait_foreign_walks(2000);
       check_counters("after rst_n alone", values);
@@ -1933,10 +1946,11 @@ module pokhara_tlb_tb;
 
     // both together at minimum length, then from a random state with random lengths
     for (int round = 0; round < 2; round++) begin
-      set_cluster(3'(random_range(1, 7)));
+      set_cluster(3'(random_range(STREAM_SEQUENCE, 1, 7)));
       mixed_traffic(300, 60, 100, 0, 1'b0);
       to_send_flush();
-      both_resets(round == 0 ? RST_MIN_CYCLES : random_range(4, 40), round == 0 ? REG_RST_MIN_CYCLES : random_range(4, 8), 1'b1);
+      both_resets(round == 0 ? RST_MIN_CYCLES : random_range(STREAM_SEQUENCE, 4, 40),
+                  round == 0 ? REG_RST_MIN_CYCLES : random_range(STREAM_SEQUENCE, 4, 8), 1'b1);
       learn_epoch();
       drain(20000);
       check_counters("after both resets", values);
@@ -1944,11 +1958,11 @@ module pokhara_tlb_tb;
     end
 
     // rst_n at a random point of random traffic, with invalidations
-    set_cluster(3'(random_range(1, 7)));
+    set_cluster(3'(random_range(STREAM_SEQUENCE, 1, 7)));
     for (int round = 0; round < 3; round++) begin
-      mixed_traffic(random_range(50, 500), 60, 90, 0, 1'b0);
+      mixed_traffic(random_range(STREAM_SEQUENCE, 50, 500), 60, 90, 0, 1'b0);
       to_send_flush();
-      first_cycle_after_fabric_reset(random_range(RST_MIN_CYCLES, 20), 1'b1, "rst_n at random");
+      first_cycle_after_fabric_reset(random_range(STREAM_SEQUENCE, RST_MIN_CYCLES, 20), 1'b1, "rst_n at random");
       mixed_traffic(300, 60, 0, 0, 1'b0);
       drain(20000);
     end
@@ -2056,14 +2070,14 @@ module pokhara_tlb_tb;
 
     // a register access in the first reg_clk cycle after reg_rst_n, queued while the reset is low
     @(posedge reg_clk);
-    drive_register_reset(1'b0, 1'b0);
+    drive_register_reset(1'b0, 0.25);
     repeat (2)
       @(posedge reg_clk);
     reg_ops.push_back('{write: 1'b0, address: REG_CTRL, data: 32'd0});
     reg_done = 1'b0;
     repeat (REG_RST_MIN_CYCLES - 2)
       @(posedge reg_clk);
-    drive_register_reset(1'b1, 1'b0);
+    drive_register_reset(1'b1, 0.25);
     ctrl_value = CTRL_RESET;
     cluster = 3'd0;
     clear_counts();
@@ -2089,7 +2103,7 @@ module pokhara_tlb_tb;
     lookup_timeout = 8000;
     build_pool(slow ? 120 : 200, 16, 5);
     for (int p = 0; p < NUM_PORTS; p++)
-      rsp_ready_percent[p] = random_range(40, 100);
+      rsp_ready_percent[p] = random_range(STREAM_SEQUENCE, 40, 100);
     walk_req_ready_percent = 70;
     inv_rsp_ready_percent = 70;
     mixed_traffic(2500, slow ? 12 : 80, slow ? 900 : 300, 400, 1'b1);
@@ -2386,7 +2400,7 @@ module pokhara_tlb_tb;
 
     for (int p = 0; p < NUM_PORTS; p++)
       for (int i = 0; i < PERMISSION_LOOKUPS; i++)
-        pages[p][i] = new_page(random_range(0, 3), 8'(8'he0 + p), case_perm[i / 10]);
+        pages[p][i] = new_page(random_range(STREAM_SEQUENCE, 0, 3), 8'(8'he0 + p), case_perm[i / 10]);
 
     // walks: ten lookups in a row take the ten slots, once for each case
     check_counters("permission walks", counts_before);
@@ -2496,8 +2510,8 @@ module pokhara_tlb_tb;
     latest = -NEVER;
     check_counters("merge sweep", counts_before);
     for (int offset = -14; offset <= 9; offset++) begin
-      page = new_page(random_range(0, 3), 8'h1a);
-      other = new_page(random_range(0, 3), 8'h1b);
+      page = new_page(random_range(STREAM_SEQUENCE, 0, 3), 8'h1a);
+      other = new_page(random_range(STREAM_SEQUENCE, 0, 3), 8'h1b);
       lookup_wait(2, address_of(other), other.asid, ACCESS_READ, latency);
       walk_hold = 1'b1;
       tags.delete();
@@ -2552,7 +2566,7 @@ module pokhara_tlb_tb;
     walk_latency_max = 2;
     check_counters("entry reuse", counts_before);
     for (int i = 0; i < 24; i++) begin
-      fresh.push_back(new_page(random_range(0, 3), 8'h1d));
+      fresh.push_back(new_page(random_range(STREAM_SEQUENCE, 0, 3), 8'h1d));
       tags.push_back(send_access(4 + i % 4, fresh[i], random_access(), now + 2 + i / 4));
     end
     wait_tags(tags, 2000);
@@ -3173,7 +3187,7 @@ module pokhara_tlb_tb;
       tags.delete();
       for (int p = 0; p < NUM_PORTS; p++)
         for (int i = 0; i < 10; i++) begin
-          pages.push_back(new_page(random_range(0, 3), 8'(8'h61 + p)));
+          pages.push_back(new_page(random_range(STREAM_SEQUENCE, 0, 3), 8'(8'h61 + p)));
           tags.push_back(send_access(p, pages[pages.size() - 1], random_access(), now + 2 + i));
         end
       wait_walk_count(TRACKER_ENTRIES);
@@ -3301,7 +3315,7 @@ module pokhara_tlb_tb;
       // rst_n falls at a random point between edges
       wait_foreign_walks();
       @(posedge clk);
-      fraction = real'(random_range(5, 95)) / 100.0;
+      fraction = real'(random_range(STREAM_SEQUENCE, 5, 95)) / 100.0;
       #(clk_period_ns * fraction);
       rst_n = 1'b0;
       fabric_quiet_from = NEVER;
@@ -3337,7 +3351,7 @@ module pokhara_tlb_tb;
       if (epoch_known)
         epoch = !epoch;
       @(posedge clk);
-      fraction = real'(random_range(5, 95)) / 100.0;
+      fraction = real'(random_range(STREAM_SEQUENCE, 5, 95)) / 100.0;
       #(clk_period_ns * fraction);
       rst_n = 1'b1;
       fabric_quiet_from = now + READY_LATEST + 2;
@@ -3378,7 +3392,7 @@ module pokhara_tlb_tb;
       check(reg_ack, "reset timing: reg_ack not held");
 
       @(posedge reg_clk);
-      fraction = real'(random_range(5, 95)) / 100.0;
+      fraction = real'(random_range(STREAM_SEQUENCE, 5, 95)) / 100.0;
       #(reg_period_ns * fraction);
       reg_rst_n = 1'b0;
       fall_reg_edges = reg_clk_edges;
@@ -3412,7 +3426,7 @@ module pokhara_tlb_tb;
                fraction, ack_low_at, enable_at);
       reg_hold_request = 1'b0;
       @(posedge reg_clk);
-      #(reg_period_ns * real'(random_range(5, 95)) / 100.0);
+      #(reg_period_ns * real'(random_range(STREAM_SEQUENCE, 5, 95)) / 100.0);
       reg_rst_n = 1'b1;
       release_outputs();
       drain();
@@ -4004,7 +4018,7 @@ module pokhara_tlb_tb;
     for (int second = 0; second < NUM_PORTS; second++)
       for (int offset = -12; offset <= 2; offset++) begin
         walk_hold = 1'b1;
-        page = new_page(random_range(0, 3), 8'h5f);
+        page = new_page(random_range(STREAM_SEQUENCE, 0, 3), 8'h5f);
         tags.delete();
         tags.push_back(send_access((second + 1) % NUM_PORTS, page, ACCESS_READ, now + 2));
         wait_walk(page.vpn, page.asid);
@@ -4137,7 +4151,7 @@ module pokhara_tlb_tb;
     $display("test %s seed %0d clk %0.3f ns reg_clk %0.3f ns", test_name, seed, clk_period_ns, reg_period_ns);
 
     power_up();
-    set_cluster(3'(random_range(1, 7)));
+    set_cluster(3'(random_range(STREAM_SEQUENCE, 1, 7)));
     case (test_name)
       "latency": test_latency();
       "workload": test_workload();

@@ -161,30 +161,57 @@ package tlb_bench_pkg;
   bit counts_exact;
   longint fabric_quiet_from;
 
-  longint random_state;
+  // One random stream for each process that draws, so that no process takes another's numbers in whatever order
+  // the simulator runs them within a time step. Each stream is seeded from the run's seed and its own index.
+  localparam int STREAM_SEQUENCE = 0;
+  localparam int STREAM_RELEASE = 1;
+  localparam int STREAM_WALKER = 2;
+  localparam int STREAM_INVALIDATION = 3;
+  localparam int STREAM_BUS = 4;
+  localparam int STREAM_PORT = 8;
+  localparam int STREAMS = STREAM_PORT + NUM_PORTS;
+
+  longint random_state [STREAMS];
+
+  // splitmix64, so that neighbouring seeds and indices give unrelated streams
+  function automatic longint mix64(longint value);
+    value += 64'h9e37_79b9_7f4a_7c15;
+    value = (value ^ (value >> 30)) * 64'hbf58_476d_1ce4_e5b9;
+    value = (value ^ (value >> 27)) * 64'h94d0_49bb_1331_11eb;
+    return value ^ (value >> 31);
+  endfunction
 
   function automatic void seed_random(longint seed);
-    random_state = seed ^ 64'h9e37_79b9_7f4a_7c15;
-    if (random_state == 0)
-      random_state = 1;
+    for (int s = 0; s < STREAMS; s++) begin
+      random_state[s] = mix64(mix64(seed) ^ longint'(s));
+      if (random_state[s] == 0)
+        random_state[s] = 1;
+    end
   endfunction
 
   // xorshift64*, so runs repeat whatever the simulator seeds
-  function automatic logic [31:0] random32();
-    random_state ^= random_state >> 12;
-    random_state ^= random_state << 25;
-    random_state ^= random_state >> 27;
-    return 32'((random_state * 64'h2545_f491_4f6c_dd1d) >> 32);
+  function automatic logic [31:0] random32(int stream);
+    longint state;
+    state = random_state[stream];
+    state ^= state >> 12;
+    state ^= state << 25;
+    state ^= state >> 27;
+    random_state[stream] = state;
+    return 32'((state * 64'h2545_f491_4f6c_dd1d) >> 32);
   endfunction
 
-  function automatic int random_range(int low, int high);
+  // A word is drawn even for an empty range. The number of draws then does not depend on limits that another
+  // process may change in the same time step.
+  function automatic int random_range(int stream, int low, int high);
+    logic [31:0] word;
+    word = random32(stream);
     if (high <= low)
       return low;
-    return low + int'(random32() % 32'(high - low + 1));
+    return low + int'(word % 32'(high - low + 1));
   endfunction
 
-  function automatic bit chance(int percent);
-    return random_range(0, 99) < percent;
+  function automatic bit chance(int stream, int percent);
+    return random_range(stream, 0, 99) < percent;
   endfunction
 
   function automatic void check(bit condition, string message);

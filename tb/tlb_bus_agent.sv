@@ -49,12 +49,12 @@ module tlb_bus_agent (
       quiet--;
 
     for (int i = 0; i < 576; i += 32)
-      data[i +: 32] = random32();
+      data[i +: 32] = random32(STREAM_BUS);
     sent_valid[2] = sent_valid[1];
     sent_data[2] = sent_data[1];
     sent_valid[1] = sent_valid[0];
     sent_data[1] = sent_data[0];
-    sent_valid[0] = chance(80);
+    sent_valid[0] = chance(STREAM_BUS, 80);
     sent_data[0] = data;
     bus_in_valid <= sent_valid[0];
     bus_in_data <= data;

@@ -80,6 +80,8 @@ module tlb_engine_agent (
   endfunction
 
   always @(posedge clk) begin
+    bit ready_draw;
+
     // reset window of the fabric domain
     if (!rst_n) begin
       reset_low_cycles <= reset_low_cycles + 1;
@@ -145,11 +147,12 @@ module tlb_engine_agent (
       eng_req_asid[8*p +: 8] <= presenting[p] ? presented[p].asid : 8'd0;
       eng_req_type[2*p +: 2] <= presenting[p] ? presented[p].access : 2'd0;
 
-      // response back-pressure
+      // response back-pressure, drawn in every cycle so that the port's stream does not follow the toggle setting
+      ready_draw = chance(STREAM_PORT + p, rsp_ready_percent[p]);
       if (rsp_ready_toggle)
         eng_rsp_ready[p] <= !eng_rsp_ready[p];
       else
-        eng_rsp_ready[p] <= chance(rsp_ready_percent[p]);
+        eng_rsp_ready[p] <= ready_draw;
     end
 
     // lookups abandoned by the fabric reset

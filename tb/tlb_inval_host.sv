@@ -105,7 +105,7 @@ module tlb_inval_host (
     inv_req_kind <= inval_presenting ? presented.kind : 2'd0;
     inv_req_va <= inval_presenting ? presented.va : 44'd0;
     inv_req_asid <= inval_presenting ? presented.asid : 8'd0;
-    inv_rsp_ready <= chance(inv_rsp_ready_percent);
+    inv_rsp_ready <= chance(STREAM_INVALIDATION, inv_rsp_ready_percent);
   end
 
 endmodule

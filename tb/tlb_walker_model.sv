@@ -62,6 +62,7 @@ module tlb_walker_model (
   function automatic void take_request();
     walk_t walk;
     int entry;
+    int latency;
     entry = int'(walk_req_id[3:0]);
     check(cluster_copy_allowed[walk_req_id[7:5]],
           $sformatf("walk_req_id %h for vpn %h: cluster %0d, expected one of %b (CLUSTER %0d)", walk_req_id, walk_req_vpn,
@@ -98,7 +99,9 @@ module tlb_walker_model (
     walk.asid = walk_req_asid;
     walk.value = model.walk(walk_req_asid, walk_req_vpn);
     walk.requested = now;
-    walk.due = walk_hold ? NEVER : now + longint'(random_range(walk_latency_min, walk_latency_max));
+    // drawn for a held walk too, so that the walker's stream does not follow walk_hold
+    latency = random_range(STREAM_WALKER, walk_latency_min, walk_latency_max);
+    walk.due = walk_hold ? NEVER : now + longint'(latency);
     walk.foreign = 1'b0;
     walk.serial = walk_serial++;
     walks.push_back(walk);
@@ -194,7 +197,7 @@ module tlb_walker_model (
     walk_rsp_size <= walk_answering ? walk_answer.value.size : 1'b0;
     walk_rsp_perm <= walk_answering ? walk_answer.value.perm : 2'd0;
     walk_rsp_fault <= walk_answering ? walk_answer.value.fault : 1'b0;
-    req_ready_q <= chance(walk_req_ready_percent);
+    req_ready_q <= chance(STREAM_WALKER, walk_req_ready_percent);
   end
 
 endmodule
