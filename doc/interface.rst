@@ -653,13 +653,20 @@ and broadcast. A read of ``CLUSTER`` returns the register, not the copy.
 
 Parity injection arms one error. The next walk response written to any bank is stored with bit 62 of its entry inverted
 (the even parity bit over valid, size, tag and ID), and ``INJECT[0]`` then reads 0. Writing 0 before that disarms it. A
-response that is not written, because of a fault or a cleared shared-cache enable, leaves the injection armed. The
+response that is not written leaves the injection armed. These are walk faults, responses with a foreign ID, the
+discarded first response of a replayed walk, and every response while the shared-cache enable is cleared. The
 micro-caches install the translation normally, so the error is seen by a lookup of that page from another port, or after
 the micro-cache entry is gone.
 
-A bank way with bad parity counts as invalid. A lookup that reads it misses unless another way hits, counts one parity
-error, and continues as a miss. A later walk response for a page of that set fills the way that already holds the page,
-else the first invalid or bad-parity way, else the round-robin victim.
+Each bank holds 256 sets of four ways, and the entry of a page is in set VA[21:14] of bank VA[13:12]. A bank way with
+bad parity counts as invalid. Every bank lookup of its set reads it, whatever page it looks up, and counts one parity
+error. A lookup that reads it misses unless another way hits, and continues as a miss. A later walk response for a page
+of that set fills the way that already holds the page, else the first invalid or bad-parity way, else the round-robin
+victim.
+
+The bad way stays until an invalidation that covers its translation clears it, or until a fill takes the way and
+overwrites it. Lookups that read the set before then count, and later ones do not, so an error whose way is cleared or
+overwritten before any lookup reads it is never counted.
 
 Each bank keeps one victim pointer for all its sets. It points at way 0 after ``rst_n`` and moves to the next way
 after every written fill that replaces a valid page. A fill that overwrites its own page or fills an invalid or
@@ -796,8 +803,11 @@ Where the outcome below is free, the testbench must accept either order. Every o
      - The block takes at most one walk response every three cycles (``walk_rsp_ready`` is low in the two cycles after
        each transfer), so no two fills overlap in a bank. Responses are written and broadcast in the order taken.
    * - Parity error in a bank
-     - The way counts as invalid, the lookup misses and walks (or joins a walk), and ``PARITY_ERRORS`` counts the
-       lookup once. The walk response then refills the set.
+     - The way counts as invalid. ``PARITY_ERRORS`` counts every bank lookup of the set while the way is bad, also a
+       lookup of another page of the set and each retry. A lookup of the corrupted page misses and walks (or joins a
+       walk), and the walk response then refills the set. An invalidation that covers the translation clears the way,
+       and a fill that takes the way overwrites it. An error whose way is cleared or overwritten before any lookup
+       reads it is never counted.
 
 .. list-table:: Tracker entries and walks
    :header-rows: 1

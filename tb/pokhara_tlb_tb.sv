@@ -943,6 +943,7 @@ module pokhara_tlb_tb;
   // a page comes back only after more installs than micro entries plus the eleven lookups a port holds
   localparam int SHARED_PAGES = 24;
   localparam int RANDOM_PAGES = 32;
+  localparam int MIX_CYCLES = 2500;
 
   task automatic test_workload();
     page_t micro_pages [NUM_PORTS][4];
@@ -952,9 +953,12 @@ module pokhara_tlb_tb;
     counters_t counts_after;
     real rate;
     int count;
+    longint mix_start;
+    int corrupted;
 
     walk_latency_min = 8;
     walk_latency_max = 40;
+    parity_log_enable = 1'b1;
 
     // micro hits on every port, every cycle
     for (int p = 0; p < NUM_PORTS; p++)
@@ -1014,17 +1018,27 @@ module pokhara_tlb_tb;
     expect_delta("random phase", counts_before, counts_after, C_SHARED_HITS, NUM_PORTS * count, "shared hit");
 
     // the rest of the block: walks, merges, faults, invalidations, parity, registers
+    counts_before = counts_after;
     build_pool(160, 12, 4);
     for (int p = 0; p < NUM_PORTS; p++)
       rsp_ready_percent[p] = 90;
     walk_req_ready_percent = 90;
     inv_rsp_ready_percent = 80;
-    mixed_traffic(2500, 70, 400, 700, 1'b1);
+    offer_page_traffic(MIX_CYCLES, 70);
+    mix_start = now;
+    run_traffic(random_range(STREAM_SEQUENCE, 100, 1000), 400, 700, 1'b1);
+    parity_arm("workload mix");
+    parity_find_fill("workload mix", corrupted);
+
+    // the spacing of invalidations starts again after the pause, which would otherwise bring the next one forward
+    last_inval_done = now;
+    run_traffic(MIX_CYCLES - int'(now - mix_start), 400, 700, 1'b1);
     drain();
     release_all_walks(1, 4);
     drain();
     check_counters("workload mix", counts_after);
-    check(counts_after[C_PARITY] >= 1 || counts_after[C_SHARED_LOOKUPS] == 0, "workload mix: armed parity error never counted");
+    if (corrupted >= 0)
+      parity_outcome("workload mix", corrupted, counts_before);
   endtask
 
   // merges, faults and walker timing
@@ -1584,6 +1598,8 @@ module pokhara_tlb_tb;
 
     walk_latency_min = 6;
     walk_latency_max = 20;
+    parity_log_enable = 1'b1;
+    test_parity_order();
 
     // an armed error corrupts the next fill; another port's lookup misses, is counted and walks again
     for (int round = 0; round < 4; round++) begin
@@ -1661,6 +1677,154 @@ module pokhara_tlb_tb;
     drain();
     reg_expect(REG_INJECT, 32'd0, "injection consumed under traffic");
     check_counters("parity traffic", counts_after);
+  endtask
+
+  // parity injection against traffic
+
+  // a fill is written within six edges of the edge at which it is taken
+  localparam int FILL_WRITTEN_CYCLES = 8;
+
+  // Walk responses are paused, and a response already shown is taken and written, so that the INJECT write cannot
+  // meet a fill. INJECT must then read 1.
+  task automatic parity_arm(string where);
+    longint start;
+    walk_release_count = 0;
+    walk_paused = 1'b1;
+    start = now;
+    while (walk_answering && fatal == 0) begin
+      @(posedge clk);
+      if (now - start > 3000)
+        stop($sformatf("%s: walk response shown for %0d cycles with responses paused", where, now - start));
+    end
+    cycles(FILL_WRITTEN_CYCLES);
+    reg_write(REG_INJECT, 32'd1);
+    reg_expect(REG_INJECT, 32'd1, $sformatf("%s: injection armed", where));
+  endtask
+
+  // Responses then go one at a time, and INJECT is read once each is written. The first after which it reads 0 took
+  // the error. It must read 0 after a response that the model writes, 1 after a walk fault or a foreign ID, and either
+  // value after one whose walk may or may not have been marked for replay. The first response of a replayed walk is
+  // discarded, and the next goes at once, because after an invalidation of everything up to 16 of them follow.
+  task automatic parity_find_fill(string where, output int corrupted);
+    logic [31:0] data;
+    fill_status_t status;
+    bit replayed;
+    string expected;
+    int index;
+    longint start;
+    corrupted = -1;
+    while (corrupted < 0 && fatal == 0) begin
+      index = parity.fills.size();
+      walk_release_count = 1;
+      start = now;
+      while (parity.fills.size() == index && fatal == 0) begin
+        @(posedge clk);
+        if (now - start > 5000)
+          stop($sformatf("%s: no walk response taken in %0d cycles with the injection armed", where, now - start));
+      end
+      if (fatal == 0) begin
+        status = parity.fill_status(index);
+        replayed = status == FILL_DROPPED && !parity.fills[index].foreign && !parity.fills[index].value.fault;
+        if (!replayed) begin
+          cycles(FILL_WRITTEN_CYCLES);
+          reg_read(REG_INJECT, data);
+          reg_reads_checked++;
+          expected = (status == FILL_DROPPED) ? "1, as it is not written" : "0, as it is written";
+          check(status == FILL_UNKNOWN || data[0] == (status == FILL_DROPPED),
+                $sformatf("%s: INJECT reads %0d after the walk response for vpn %h taken at %0d, expected %s", where, data[0],
+                          parity.fills[index].vpn, parity.fills[index].taken, expected));
+          if (data[0] == 1'b0)
+            corrupted = index;
+        end
+      end
+    end
+    walk_paused = 1'b0;
+  endtask
+
+  // A fresh page of the corrupted set is looked up once everything has drained, so it reads the set after every fill
+  // and invalidation before it. The model's range covers the traffic and that lookup, and where expected is given the
+  // range must be exactly that count.
+  task automatic parity_outcome(string where, int corrupted, counters_t counts_before, int expected = -1,
+                                string expected_outcome = "");
+    page_t probe;
+    counters_t counts_after;
+    longint cutoff;
+    longint measured;
+    int tags[$];
+    logic [31:0] vpn;
+
+    vpn = parity.fills[corrupted].vpn;
+    cycles(16);
+    cutoff = now;
+    probe = new_page_in_set(int'(vpn[1:0]), vpn[9:2], 8'h5a);
+    tags.push_back(send_access(0, probe, ACCESS_READ, now + 2));
+    wait_tags(tags);
+    cycles(16);
+    check_counters($sformatf("%s: parity", where), counts_after);
+    measured = counts_after[C_PARITY] - counts_before[C_PARITY];
+    parity.expect_count(corrupted, cutoff, counts_after[C_RETRIES] - counts_before[C_RETRIES]);
+    $display("%s: parity outcome %s, count %0d, expected %0d to %0d (%s)", where, parity.outcome, measured, parity.least,
+             parity.most, parity.detail);
+    check(measured >= parity.least && measured <= parity.most,
+          $sformatf("%s: parity error counter moved by %0d, the model expects %0d to %0d (%s)", where, measured,
+                    parity.least, parity.most, parity.outcome));
+    if (expected >= 0)
+      check(parity.least == expected && parity.most == expected && parity.outcome == expected_outcome,
+            $sformatf("%s: the model expects %0d to %0d (%s), the case is built for exactly %0d (%s)", where, parity.least,
+                      parity.most, parity.outcome, expected, expected_outcome));
+  endtask
+
+  // One armed error for each order: a lookup of another port reads the corrupted way first, an invalidation by ID
+  // clears it first, or the fill of another page of the set overwrites it first. Each set is used only here.
+  task automatic test_parity_order();
+    page_t page;
+    page_t other;
+    counters_t counts_before;
+    int corrupted;
+    int tags[$];
+    int latency;
+
+    // read first
+    check_counters("parity read first", counts_before);
+    page = new_page_in_set(0, 8'h30, 8'h74);
+    parity_arm("parity read first");
+    tags.delete();
+    tags.push_back(send_access(0, page, ACCESS_READ, now + 2));
+    parity_find_fill("parity read first", corrupted);
+    wait_tags(tags);
+    lookup_wait(4, address_of(page), page.asid, ACCESS_READ, latency);
+    parity_outcome("parity read first", corrupted, counts_before, 1, "read first");
+
+    // cleared first
+    check_counters("parity cleared first", counts_before);
+    page = new_page_in_set(1, 8'h31, 8'h75);
+    parity_arm("parity cleared first");
+    tags.delete();
+    tags.push_back(send_access(1, page, ACCESS_READ, now + 2));
+    parity_find_fill("parity cleared first", corrupted);
+    wait_tags(tags);
+    invalidate_now(INVAL_ASID, address_of(page), page.asid);
+    lookup_wait(5, address_of(page), page.asid, ACCESS_READ, latency);
+    parity_outcome("parity cleared first", corrupted, counts_before, 0, "cleared first");
+
+    // overwritten first: both pages read the empty set before either walk is answered
+    check_counters("parity overwritten first", counts_before);
+    page = new_page_in_set(2, 8'h32, 8'h76);
+    other = new_page_in_set(2, 8'h32, 8'h76);
+    walk_hold = 1'b1;
+    tags.delete();
+    tags.push_back(send_access(2, page, ACCESS_READ, now + 2));
+    wait_walk(page.vpn, page.asid);
+    tags.push_back(send_access(3, other, ACCESS_READ, now + 2));
+    wait_walk(other.vpn, other.asid);
+    walk_hold = 1'b0;
+    parity_arm("parity overwritten first");
+    release_walk(page.vpn, page.asid, now + 2);
+    parity_find_fill("parity overwritten first", corrupted);
+    release_walk(other.vpn, other.asid, now + 2);
+    wait_tags(tags);
+    lookup_wait(6, address_of(page), page.asid, ACCESS_READ, latency);
+    parity_outcome("parity overwritten first", corrupted, counts_before, 0, "overwritten first");
   endtask
 
   // register port
@@ -4073,6 +4237,10 @@ module pokhara_tlb_tb;
     checks = 0;
     fatal = 0;
     model = new();
+    parity = new(model);
+    parity_log_enable = 1'b0;
+    walk_paused = 1'b0;
+    walk_release_count = 0;
     next_tag = 1;
     lookup_timeout = 3000;
     responses_checked = 0;
@@ -4144,6 +4312,7 @@ module pokhara_tlb_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     trace = $test$plusargs("trace");
+    parity.verbose = trace;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     seed_random(longint'(seed) * 1000003 + longint'(test_name.len()) * 7919 + longint'(test_name.getc(0)));

@@ -26,6 +26,7 @@ package tlb_bench_pkg;
     longint       due;
     bit           foreign;
     int           serial;
+    longint       presented;
   } walk_t;
 
   typedef struct {
@@ -99,6 +100,14 @@ package tlb_bench_pkg;
   // walk requests kept for the directed tests while walk_log_enable is set
   bit walk_log_enable;
   walk_t walk_log[$];
+
+  // while walk_paused is set the walker shows only walk_release_count more responses
+  bit walk_paused;
+  int walk_release_count;
+
+  // fills, walk requests, lookups and invalidations kept for the parity model while parity_log_enable is set
+  bit parity_log_enable;
+  tlb_parity_model parity;
 
   // unanswered walk IDs sent before the last joint reset, kept by the walk checker
   int walk_ids_before_joint_reset[256];

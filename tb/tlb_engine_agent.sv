@@ -77,6 +77,8 @@ module tlb_engine_agent (
     accepted_of[lookup.tag] = lookup.accepted;
     response_of[lookup.tag] = seen;
     completions_of[lookup.tag] = walk_completions - lookup.completions_at_accept;
+    if (parity_log_enable)
+      parity.lookups.push_back('{port: p, vpn: lookup.va[43:12], asid: lookup.asid, accepted: lookup.accepted, answered: since - 1});
   endfunction
 
   always @(posedge clk) begin

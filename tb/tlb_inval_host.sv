@@ -65,6 +65,9 @@ module tlb_inval_host (
           $display("%0d invalidation kind %0d va %h asid %h accepted", now, presented.kind, presented.va, presented.asid);
         void'(model.invalidation_accepted(presented.kind, presented.va, presented.asid, now));
         bank_invalidate(presented.kind, presented.va, presented.asid);
+        if (parity_log_enable)
+          parity.invalidations.push_back('{kind: presented.kind, va: presented.va, asid: presented.asid, accepted: now,
+                                           completed: NEVER});
         inval_open++;
         inval_presenting = 1'b0;
       end
@@ -74,6 +77,8 @@ module tlb_inval_host (
         check(inval_open > 0, "inv_rsp_valid with no invalidation outstanding");
         if (inval_open > 0) begin
           model.invalidation_completed(now);
+          if (parity_log_enable && parity.invalidations.size() > 0)
+            parity.invalidations[parity.invalidations.size() - 1].completed = now;
           if (trace)
             $display("%0d invalidation complete", now);
           last_inval_done = now;

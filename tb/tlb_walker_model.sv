@@ -31,6 +31,8 @@ module tlb_walker_model (
   logic ready_seen = 1'b0;
   logic req_ready_q;
   logic rsp_valid_q;
+  logic request_waiting = 1'b0;
+  longint request_seen_at;
 
   // the walker's own reset withdraws its valid and ready at once
   assign walk_req_ready = req_ready_q & walker_rst_n;
@@ -104,9 +106,12 @@ module tlb_walker_model (
     walk.due = walk_hold ? NEVER : now + longint'(latency);
     walk.foreign = 1'b0;
     walk.serial = walk_serial++;
+    walk.presented = request_seen_at;
     walks.push_back(walk);
     if (walk_log_enable)
       walk_log.push_back(walk);
+    if (parity_log_enable)
+      parity.walk_requests.push_back('{vpn: walk_req_vpn, asid: walk_req_asid, presented: request_seen_at});
     if (trace)
       $display("%0d walk request id %h vpn %h asid %h", now, walk_req_id, walk_req_vpn, walk_req_asid);
     if (rst_n)
@@ -152,6 +157,11 @@ module tlb_walker_model (
       $display("%0d walk_rsp_ready %0d, response %s", now, walk_rsp_ready, walk_answering ? "waiting" : "none");
     ready_seen = walk_rsp_ready;
 
+    // first edge at which each walk request is seen valid
+    if (walk_req_valid && !request_waiting)
+      request_seen_at = now;
+    request_waiting = walk_req_valid && !walk_req_ready;
+
     if (armed) begin
       if (!rst_n && reset_low_cycles >= RESET_GRACE) begin
         check(!walk_req_valid, $sformatf("walk_req_valid high %0d cycles into rst_n", reset_low_cycles));
@@ -170,6 +180,9 @@ module tlb_walker_model (
         take_request();
 
       if (walk_rsp_valid && walk_rsp_ready) begin
+        if (parity_log_enable && rst_n)
+          parity.fills.push_back('{taken: now, vpn: walk_answer.vpn, asid: walk_answer.asid, value: walk_answer.value,
+                                   foreign: walk_answer.foreign, presented: walk_answer.presented});
         if (walk_answer.foreign) begin
           foreign_responses++;
           if (rst_n)
@@ -189,8 +202,11 @@ module tlb_walker_model (
     end
 
     // with walk_spacing set, no response is presented until that many cycles after the last one was taken
-    if (!walk_answering && walker_rst_n && now - walk_rsp_taken_at >= walk_spacing)
+    if (!walk_answering && walker_rst_n && now - walk_rsp_taken_at >= walk_spacing && (!walk_paused || walk_release_count > 0)) begin
       walk_answering = choose(walk_answer);
+      if (walk_answering && walk_paused)
+        walk_release_count--;
+    end
     rsp_valid_q <= walk_answering;
     walk_rsp_id <= walk_answering ? walk_answer.id : 8'd0;
     walk_rsp_ppn <= walk_answering ? walk_answer.value.ppn : 28'd0;
