@@ -13,6 +13,7 @@ include tb/bench.mk
 -include flow/views.mk
 -include flow/signoff.mk
 include scripts/checks.mk
+include tb/trace.mk
 
 # protocol models, outside CI
 model:
