@@ -439,9 +439,17 @@ Findings of the sign-off runs
        which the simulator runs them sets the stimulus.
      - medium (bench)
      - The bench raises ``rst_n`` first, between clock edges, and only then marks the walks and flips the epoch.
+       Each bench process that draws random numbers now has its own stream, seeded from ``+seed`` and a fixed
+       index: the test sequence, the fabric reset release, the walker model, the invalidation host, the bus agent
+       and each engine port. A word is drawn even for an empty range, so a process draws the same number of words
+       whatever limits another sets.
      - The final netlist with the corrected bench passed ``+test=resets`` from two seeds and from all ones in a
-       separate copy of the gate simulation. The release run's gate simulation covers every start. Open: the
-       bench's single random state gives the synthesized and the final netlist different stimulus.
+       separate copy of the gate simulation. ``make bench-trace`` records every pin change of ``+test=resets``,
+       ``+test=workload`` and ``+test=stress +seed=1`` on the RTL and on both netlists, and of ``+test=resets`` on
+       both netlists from random register values. With the bench of 20bd36b all seven comparisons found the same
+       stimulus and the same responses from the power-up release (44 min, mostly compiling). ``make
+       bench-trace-fails`` runs the same comparison with the single-state bench of 37bbb89, where the two netlists'
+       stimulus differs from cycle 1 on the through-bus and on 13 pin groups in all.
    * - 36
      - The views' read-back failed the SPEF of every corner of release 1.0 on 1,579 drivers "with loads", all of them
        the clock tree's ``clkload`` dummy loads. Their outputs have no net, and the check counted a driver as
@@ -467,3 +475,33 @@ Findings of the sign-off runs
      - The fix stage reads the pin from its own log, takes up that net's wires and routes again in the same session.
      - runs/run9.rst: two rounds, 0 router violations. Open: the ECO stage's route rounds are unchanged and off by
        default.
+   * - 39
+     - ``+test=workload +seed=6`` and ``+seed=8`` failed with "workload mix: armed parity error never counted" on the
+       bench of 37bbb89. The bench armed ``INJECT`` before its random mix and asked ``PARITY_ERRORS`` for at least
+       one count, but in both runs an invalidation by ID cleared the corrupted way before any lookup read it (seed 6:
+       bank 3, set 0x1b, cycle 13,856; seed 8: bank 0, set 0x22, cycle 13,610). The design followed the Interface
+       document, which counts an error only when a lookup reads its way. Commit 394adb6, which gave each process its
+       own stream, also dropped the ``INJECT`` write by mistake while keeping the check, so its workload run failed
+       at every seed.
+     - low (bench)
+     - The error is armed at a random point 100 to 1,000 cycles into the mix, with walk responses paused so that the
+       write meets no fill. Responses then go one at a time with ``INJECT`` read after each, so the fill that took the
+       error is known from the pins. A parity model in the reference model replays each bank's fills, victim
+       pointer and invalidation sweeps, and gives the count as a range from the lookups that must and that may read
+       the corrupted way, with its outcome: read first, cleared first, overwritten first, never touched (read by a
+       lookup of the bench's own after the traffic), or undecided where the document leaves the order free. The
+       Interface document (Parity injection, Requests that meet) now states that every bank lookup of the set counts,
+       that a covering invalidation clears the way and a fill that takes it overwrites it, and that an error cleared
+       or overwritten before any read is never counted. ``+test=parity`` starts with one directed case for each of
+       the three orders, each with an exact count.
+     - ``+test=workload`` passes with seeds 1 to 10: read first with seeds 1 to 3, 5, 6 and 8 to 10 (counts 1 to
+       18), cleared first with seed 7 (0), undecided between read first and overwritten first with seed 4 (count 14,
+       range 0 to 119). Over seeds 1 to 100 (a build without optimization of the same source), 81 were read first,
+       16 cleared first, 1 never touched and 2 undecided (seeds 4 and 37), and all passed. Each directed case fails
+       on its patch in tests/cases, built with the bench's own compile command: read first on
+       ``bank_parity_counted_on_hit_only.patch`` (moved by 0, expected 1), cleared first on
+       ``bank_sweep_keeps_bad_parity.patch`` (moved by 1, expected 0) and overwritten first on
+       ``bank_fill_skips_bad_parity.patch`` (moved by 2, expected 0). Open: the upper bound of a read-first range is
+       loose (about 2,000 retries in the mix, each of which may read the set again), the micro-cache part of the
+       model does not reason about evictions, and the check of ``INJECT`` after each response was never seen to fail
+       on a bad input.
