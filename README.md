@@ -65,19 +65,24 @@ ECO, swap and fix stages, the hand-off views with their read-back, and the proje
 reset check, SLVT share, floorplan, static drop set-up, memories), each seen to fail on a bad input. signoff/pending
 is empty.
 
-Open, with their figures from the release run:
+Open, each with its figure (the first two read at SS by scripts/probes/open_items.tcl on the released database,
+runs/release11_open_items.txt):
 
-- the clock tree parts at the clock port: free registers hang behind `clkbuf_regs_0_clk` and gated ones behind
-  `clkbuf_0_clk`, with no common path and about 0.45 ns of insertion on each side;
-- the tracker's miss page reaches its 16 comparators through seven repeaters (about 0.27 ns), and the allocation
-  path is one cycle, met by 3.4 ps at SS (branch tracker-rank, runs/run8.rst, is not merged);
-- global route estimates setup 85 ps kinder than the extraction at SS (+0.08 ps against -85.41 ps), so the ECO and
-  swap stages carry the closure;
+- the clock tree parts at the clock port: 6,607 free registers and the macros hang behind `clkbuf_regs_0_clk` and
+  9,104 gated registers behind `clkbuf_0_clk`, with no common cell after the port, and mean insertions of 429.0 ps
+  and 443.1 ps;
+- the tracker's miss page reaches its 16 entries' comparators through up to ten repeaters, seven on the worst path,
+  which add 270.6 ps; the allocation path is one cycle, met by 3.4 ps at SS (branch tracker-rank, runs/run8.rst, is
+  not merged);
+- global route estimates setup 85 ps kinder than extraction at SS (+0.08 ps after repair against -85.41 ps after
+  detailed route, runs/run6.rst and runs/release.rst), so the ECO and swap stages carry the closure;
 - the swap stage's hold floor guards only the swapped cells' own paths (doc/design_review.rst, row 37), and hold at
   FF is +5.4 ps;
-- the ECO stage routes every net again (8,623 s), and its route rounds look for the unreachable pin in a DRT-1231
-  message only (row 38);
-- the whole flow takes 11.9 hours on eight threads.
+- the ECO stage routes every net again (8,623 s in the clean-checkout run), and its route rounds look for the
+  unreachable pin in a DRT-1231 message only (row 38);
+- the whole flow takes 11.9 hours on eight threads (42,954 s, runs/run9.rst);
+- the parity check's upper bound is loose, its micro-cache model ignores evictions, and the check of `INJECT` after
+  each walk response was never seen to fail (row 39).
 
 ## Tools
 
@@ -92,6 +97,6 @@ Icarus Verilog, KLayout, Python 3, Tcl and Debian's `rumur` (for `make model`).
 This runs `make ci`: the bench, coverage and mutants through the sign-off command, the flow through global placement
 on 8 threads, the floorplan and memory checks, an early sign-off run on the placed database, and the scan flush,
 four-state reset check and SLVT share, each with a bad-input run, side by side on at most 15 threads. A clean clone
-of 23077a3 took 1,124 s on this 15-core machine. `make signoff` builds everything from a clean checkout to GDS and the
+of 415b618 took 1,033 s on seven cores of this 15-core machine, beside a sign-off run. `make signoff` builds everything from a clean checkout to GDS and the
 views, runs the sign-off command and the own checks, and keeps a stage whose inputs are unchanged. The history of
 runs, releases and CI times is in runs/history.rst.
