@@ -94,9 +94,10 @@ views carry its insertion delay as clock-tree arcs on ``clk`` and ``reg_clk``. T
 registers against that insertion. The port budgets below count from the mean clock arrival at the block's port
 registers, so the chip may take the mean arrival as the block's edge.
 
-The table gives the insertion of run9, the database that passed sign-off (runs/run9.rst).
+The table gives the insertion of the signed-off database of run9 as release 1.1's sign-off run read it
+(runs/release11.rst).
 
-.. list-table:: Clock insertion, extracted parasitics (run9, sign-off run at c713f36)
+.. list-table:: Clock insertion, extracted parasitics (release 1.1, sign-off run at 20bd36b)
    :header-rows: 1
    :widths: 30 14 14 14 28
 
@@ -307,13 +308,13 @@ Static IR drop is signed off at 3% per rail with these assumptions:
   nearest one. signoff/bump_sites.toml (written by ``make bump-sites``) holds 24 ``VDD`` and 20 ``VSS`` bumps as
   points on the straps.
 * each ``fakeram_256x128`` macro draws 3 mW.
-* the cells draw the power of the sustained-workload testbench run at TT (the block took 70.7 mW in run9's sign-off run).
+* the cells draw the power of the sustained-workload testbench run at TT (the block took 70.4 mW in release 1.1's sign-off run).
 
 The block's figure therefore covers every on-die level between the bumps and the cells, and the block takes the whole
 3% of each rail when it is fed from bumps directly. If the chip puts a grid of its own between its bumps and the
-block's M9 straps, the drop of that grid adds to the block's, and the two levels share the 3%. In run9's sign-off run
-the block dropped 1.92% on ``VDD`` and 1.64% on ``VSS`` at TT, so a grid above the block may drop at most 1.08% on
-``VDD`` and 1.36% on ``VSS`` at TT.
+block's M9 straps, the drop of that grid adds to the block's, and the two levels share the 3%. In release 1.1's sign-off
+run the block dropped 1.91% on ``VDD`` and 1.64% on ``VSS`` at TT, so a grid above the block may drop at most 1.09%
+on ``VDD`` and 1.36% on ``VSS`` at TT.
 
 
 Memories

@@ -4,9 +4,9 @@ Runs
 One row for each run that decided something. Timing is in the func mode at SS (setup) and FF (hold), from the
 run's own reports. A dash means that the stage does not give the figure.
 
-signoff.csv is written by ``signoff run --record`` and is not edited by hand. It holds the figures of run9's complete
-sign-off run at c713f36, which the clean-checkout ``make signoff`` wrote again unchanged, and the record check of a
-release run compares against it.
+signoff.csv is written by ``signoff run --record`` and is not edited by hand. It holds the figures of release 1.1's
+sign-off run at 20bd36b, and the record check of a release run compares against it. The earlier sign-off and release
+runs are told in history.rst.
 
 .. list-table::
    :header-rows: 1
@@ -330,6 +330,15 @@ release run compares against it.
    * - run9: make signoff from a clean checkout (run9.rst)
      - c713f36 (synthesis to swap), 37bbb89 (fix to own checks)
      - sign-off PASS (28 groups passed), own checks 7 of 7
+     - +3.4 ps (sign-off)
+     - 0
+     - +5.4 ps
+     - -
+     - 0 (sign-off deck and router)
+     - 16,059
+   * - release 1.1: make signoff in a clean clone (release11.rst)
+     - 20bd36b (stages kept from the run of 6ace6c1)
+     - sign-off PASS (28 groups passed)
      - +3.4 ps (sign-off)
      - 0
      - +5.4 ps

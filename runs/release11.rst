@@ -30,6 +30,19 @@ hashes of its inputs. The clone's build/signoff/times.txt:
    fix 10 s pass
    final 12 s pass
    views 1276 s pass
+   signoff-run 11016 s pass
+   ir-setup-check 226 s pass
+   scan-flush 189 s pass
+   xcheck 4 s pass
+   slvt-share 24 s pass
+   check-floorplan 55 s pass
+   check-final-memories 10 s pass
+   views-readback 293 s pass
+
+The make rule ended with ``signoff: 0 of 8 judgements failed``: the sign-off command and the project's seven own
+checks passed. For the kept stages make ran only the hash stamps (``sha256sum`` of each input) and no tool, and the
+databases' ``md5sum`` below was the same before and after the run. The whole rule took 13,150 s, 11,016 s of it the
+sign-off command.
 
 The views are made by date, not by hash (flow/views.mk), and the clone's checkout gave the constraints and scripts
 new dates, so the views stage ran again from final.odb. It wrote every view byte for byte as before except the three
@@ -81,4 +94,39 @@ Databases and netlists
 Sign-off
 --------
 
-The sign-off command started at the end of the views stage and is running.
+The sign-off command (``signoff run signoff/pokhara_tlb.toml -j 8 --record``, within the make rule) ended after
+11,016 s with **SIGNOFF PASS**: 28 groups passed, and frozen, antenna, rebuilt, levels, faults and record do not
+apply. Its timing audit took about 50 minutes in the shift mode and then about 55 in the func mode, which came last.
+It wrote runs/signoff.csv, which this release commits.
+
+Every figure of the report equals that of the run of 6ace6c1 except those of the bench's workload, which the two
+fixes change. The checks hold the same items, with these texts changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 6ace6c1
+     - release 1.1
+   * - power at TT, ``+test=workload``
+     - 70.67 mW
+     - 70.43 mW
+   * - static drop at TT, ``VDD``
+     - 1.9154% (13.4 mV)
+     - 1.914% (13.4 mV)
+   * - static drop at TT, ``VSS``
+     - 1.6416% (11.5 mV)
+     - 1.641% (11.5 mV)
+   * - workload run length
+     - 28,530.6 ns
+     - 30,440.6 ns
+   * - shared lookups a cycle on random pages
+     - 3.355
+     - 3.244
+   * - share of the runs under ``rst_n``
+     - 0.00674 to 0.449%
+     - 0.00662 to 0.449%
+
+The worst drop lies at the same cells (``clkbuf_6_27__f_clk_regs`` on ``VDD``, ``wire33053`` on ``VSS``). Setup is
+met by 3.4 ps at SS, 201.9 ps at TT and 266.6 ps at FF, hold by 13.0, 13.5 and 5.4 ps, and gate simulation passed 24
+of 24, as before.

@@ -17,21 +17,23 @@ north band, and the two bus stages (dark green) in the west and east columns.
 
 ## Status
 
-The layout was signed off at 6ace6c1: `make signoff SIGNOFF_JOBS=8` from a clean checkout gave SIGNOFF PASS, and
-the project's own checks after it passed 7 of 7 (runs/run9.rst, Sign-off from a clean checkout). Release 1.1 is that
-layout with the bench's two known faults fixed (doc/design_review.rst, rows 35 and 39). Its `make signoff` in a
-clean clone of 20bd36b is running: every flow stage was kept by its input hashes, and the views came out byte for
-byte as before but for the SPEF date lines (runs/release11.rst). The `--release` run follows it, and `v1.1` will be
-tagged once both have ended.
+The tree of release 1.1 is signed off: `make signoff SIGNOFF_JOBS=8` in a clean clone of 20bd36b gave SIGNOFF PASS (28 groups
+passed; frozen, antenna, rebuilt, levels, faults and record do not apply), and the project's own checks after it
+passed 7 of 7. It is the layout that was signed off at
+6ace6c1, whose every flow stage the run kept by its input hashes, with the bench's two known faults fixed
+(doc/design_review.rst, rows 35 and 39). The views came out byte for byte as before but for the SPEF date lines
+(runs/release11.rst). The `signoff run --release` run on the same build has not been run yet, so `v1.1` is not
+tagged.
 
 | tag | commit | state |
 |---|---|---|
 | `v1.0` | 99cbaec | not signed off: setup, port-register skew and slew missed (runs/history.rst) |
-| `v1.1` | - | not yet tagged: the release run of 20bd36b is in progress |
+| `v1.1` | - | not yet tagged: `make signoff` of 20bd36b passed, the `--release` run is to follow |
 
 ## Targets and results
 
-Every figure comes from the sign-off command's run within the clean-checkout `make signoff` of 6ace6c1 (runs/run9.rst) unless the last column names another run. Paths through the macros rest on
+Every figure comes from the sign-off command's run within release 1.1's clean-checkout `make signoff` of 20bd36b
+(runs/release11.rst) unless the last column names another run. Paths through the macros rest on
 the memory's typical-only view with a 10% derate, so those figures are estimates.
 
 | target | specification | measured | run |
@@ -41,8 +43,8 @@ the memory's typical-only view with a 10% derate, so those figures are estimates
 | port registers against the mean clock arrival | within 62.5 ps | 57.8 ps at SS, 55.5 ps at TT, 54.0 ps at FF | |
 | signal slew | at most 320 ps | worst 302.6 ps, at SS | |
 | clock-pin slew at TT | at most 60 ps | 52.2 ps | |
-| static IR drop at TT, bumps 50 um apart | at most 3% per rail | 1.92% on VDD, 1.64% on VSS | |
-| power at TT, workload activity | reported | 70.7 mW | |
+| static IR drop at TT, bumps 50 um apart | at most 3% per rail | 1.914% on VDD, 1.641% on VSS | |
+| power at TT, workload activity | reported | 70.4 mW | |
 | DRC and LVS | kit deck | LVS passed, DRC passed, 0 router violations | |
 | final netlist against the RTL | equivalent | sign-off rtl and equiv passed | |
 | gate simulation | every bench run on both netlists | 24 of 24 passed | |
