@@ -125,6 +125,9 @@ CI times
    * - 415b618
      - 1,033 s
      - 7, beside the release 1.1 sign-off run
+   * - 34c269b
+     - 964 s
+     - 15
 
 The critical path is synthesis (303 to 347 s), floorplan, grid and scan (267 s), global placement (to 767 to 876 s
 from the start) and the early sign-off run (148 to 218 s). The function step (580 s) and the scan flushes run beside
