@@ -501,7 +501,11 @@ Findings of the sign-off runs
        on its patch in tests/cases, built with the bench's own compile command: read first on
        ``bank_parity_counted_on_hit_only.patch`` (moved by 0, expected 1), cleared first on
        ``bank_sweep_keeps_bad_parity.patch`` (moved by 1, expected 0) and overwritten first on
-       ``bank_fill_skips_bad_parity.patch`` (moved by 2, expected 0). Open: the upper bound of a read-first range is
-       loose (about 2,000 retries in the mix, each of which may read the set again), the micro-cache part of the
-       model does not reason about evictions, and the check of ``INJECT`` after each response was never seen to fail
-       on a bad input.
+       ``bank_fill_skips_bad_parity.patch`` (moved by 2, expected 0). The check of ``INJECT`` after each walk
+       response fails on ``regs_inject_taken_by_bank0_only.patch``, in which the register unit clears the armed
+       injection only when bank 0 takes it (the bench's own compile command, on 27ef4a2 with the patch):
+       ``+test=parity`` stops in the cleared-first case with "INJECT reads 1 after the walk response for vpn
+       400008c5 taken at 3758, expected 0, as it is written", and ``+test=workload +seed=2`` fails the same way for
+       vpn 000008c5; with ``+seed=1`` the corrupting fill went to bank 0 and the run passed. Open: the upper bound of
+       a read-first range is loose (about 2,000 retries in the mix, each of which may read the set again), and the
+       micro-cache part of the model does not reason about evictions.

@@ -83,8 +83,7 @@ runs/release11_open_items.txt):
 - the ECO stage routes every net again (8,623 s in the clean-checkout run), and its route rounds look for the
   unreachable pin in a DRT-1231 message only (row 38);
 - the whole flow takes 11.9 hours on eight threads (42,954 s, runs/run9.rst);
-- the parity check's upper bound is loose, its micro-cache model ignores evictions, and the check of `INJECT` after
-  each walk response was never seen to fail (row 39).
+- the parity check's upper bound is loose and its micro-cache model ignores evictions (row 39).
 
 ## Tools
 
