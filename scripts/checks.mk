@@ -87,7 +87,9 @@ slvt-share-fails: $(SLVT_SHARE_DB)
 # it reads what the run left and builds nothing
 HANDOFF_RECORD ?= runs/handoff.rst
 HANDOFF_SCRATCH ?= $(CHECKS_BUILD)/handoff
+# the sign-off run whose bench gives the latencies: full is make signoff's, release a --release run's
+HANDOFF_RUN ?= full
 .PHONY: handoff-record
 handoff-record:
-	tclsh scripts/handoff_record.tcl $(CHECKS_FLOW) $(TECH_BUILD) $(SIGNOFF_BUILD) $(BENCH_DIR) $(HANDOFF_SCRATCH) \
+	HANDOFF_RUN=$(HANDOFF_RUN) tclsh scripts/handoff_record.tcl $(CHECKS_FLOW) $(TECH_BUILD) $(SIGNOFF_BUILD) $(BENCH_DIR) $(HANDOFF_SCRATCH) \
 	  $(HANDOFF_RECORD) $(HANDOFF_FINAL)

@@ -66,9 +66,31 @@ if {![llength $left_out]} {
   stop "the set-up printed no 'left out (withdrawn)' line"
 }
 
-# latency figures from the sign-off run's bench, else from make bench
-set bench_log [file join $signoff_dir full bench run.test=latency.log]
-set bench_source "the sign-off run's bench (signoff run, make signoff)"
+# latency figures from the bench of a sign-off run's folder (HANDOFF_RUN: full, the folder of make signoff, unless
+# another is named), else from make bench
+set run_name full
+if {[info exists ::env(HANDOFF_RUN)] && $::env(HANDOFF_RUN) ne ""} {
+  set run_name $::env(HANDOFF_RUN)
+}
+set run_dir [file join $signoff_dir $run_name]
+set run_verdict ""
+set bench_log [file join $run_dir bench run.test=latency.log]
+set bench_source "the bench of the sign-off run in $run_dir"
+if {$run_name ne "full"} {
+  # a folder named on purpose must hold a finished run: its report gives the verdict and whether it was --release
+  set report [file join $run_dir report.json]
+  if {![file readable $report]} {
+    stop "$report does not exist; the run in $run_dir did not finish"
+  }
+  set report_text [read_text $report]
+  if {![regexp {"verdict": "([A-Z]+)"} $report_text -> verdict] || ![regexp {"release": (true|false)} $report_text -> release]} {
+    stop "$report names no verdict or release flag"
+  }
+  set run_verdict "The run in $run_dir ([stamp $report]) ended SIGNOFF $verdict[expr {$release eq {true} ? { with --release} : {}}]."
+  if {![file readable $bench_log]} {
+    stop "$bench_log does not exist"
+  }
+}
 if {![file readable $bench_log]} {
   set bench_log [file join $bench_dir latency.log]
   set bench_source "make bench (which records no commit)"
@@ -106,6 +128,9 @@ if {$run_line ne ""} {
   puts $out "The last sign-off run in $signoff_dir started with ``[string trim $run_line]``."
 } else {
   puts $out "No sign-off run is recorded in $signoff_dir, so the inputs below carry only their file dates."
+}
+if {$run_verdict ne ""} {
+  puts $out $run_verdict
 }
 puts $out ""
 puts $out ""
