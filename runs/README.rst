@@ -345,3 +345,12 @@ runs are told in history.rst.
      - -
      - 0 (sign-off deck and router)
      - 16,059
+   * - release 1.1: signoff run --release on the same build (release11.rst, Release run)
+     - 27ef4a2 (tagged ``v1.1`` with the records)
+     - release PASS (29 groups passed, record 20 of 20)
+     - +3.4 ps (sign-off)
+     - 0
+     - +5.4 ps
+     - -
+     - 0 (sign-off deck and router)
+     - 16,059

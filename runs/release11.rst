@@ -130,3 +130,57 @@ fixes change. The checks hold the same items, with these texts changed:
 The worst drop lies at the same cells (``clkbuf_6_27__f_clk_regs`` on ``VDD``, ``wire33053`` on ``VSS``). Setup is
 met by 3.4 ps at SS, 201.9 ps at TT and 266.6 ps at FF, hold by 13.0, 13.5 and 5.4 ps, and gate simulation passed 24
 of 24, as before.
+
+Release run
+-----------
+
+runs/signoff.csv from the run above was committed (34c269b, and 27ef4a2 added the CI record). In the same clone,
+checked out at 27ef4a2, ``signoff run signoff/pokhara_tlb.toml -j 8 --release --out build/signoff/release`` then ran
+on the same build, from 2026-12-27 06:41:34 to 09:50:59 UTC (about 11,370 s), and ended with **SIGNOFF PASS**: 29
+groups passed, the record check among them (20 of 20 items against runs/signoff.csv), and frozen, antenna, rebuilt,
+levels and faults do not apply. Its output is runs/release11_release.txt.
+
+Every figure of its report (103) equals that of the ``make signoff`` run's report but the simulator's wall time
+(28.9 s against 27.5 s). The 31 input files that the report hashes (the RTL, the bench, both modes' constraints,
+design.json, 1_synth.v, final.odb and final.gds) are the same in both reports, and the ``md5sum`` of every database,
+netlist and view listed above was the same after the run.
+
+The tree that is tagged ``v1.1`` differs from 20bd36b and 27ef4a2 in no input of a flow stage or of the sign-off
+run: ``git diff --stat 20bd36b v1.1`` lists the README, doc/design_review.rst, doc/integration.rst, runs/, the
+Makefile's include of tb/trace.mk, tb/trace/ (the pin traces), scripts/probes/open_items.tcl, the hand-off record's
+script and make rule, and tests/cases/regs_inject_taken_by_bank0_only.patch. The 31 hashes of the release run's report
+were compared with the files of the tagged tree and are equal.
+
+Views and read-back
+-------------------
+
+The views are those that the ``make signoff`` run built from final.odb (build/views), and its ``views-readback`` step
+read them back. Lines from build/views/readback/record.txt of that run:
+
+.. code-block:: none
+
+   LEF: 2113 signal pins, 262224 x 188460 dbu, 0 of 2113 ports missing
+   Liberty SS: 0 of 2113 ports missing
+   Liberty TT: 0 of 2113 ports missing
+   Liberty FF: 0 of 2113 ports missing
+   linked block: 0 of 2113 ports missing
+   views-readback abstract: PASS
+   physical netlist: 108083 cells with a function, 6757 taps, 584850 fill; pokhara_tlb.v has 108083 cells
+   views-readback netlist: PASS
+   views-readback gds: PASS
+   SPEF SS: 108707 nets, 2033 drivers unannotated (2033 without a load, 1579 of them outputs without a net), 0 partially
+   views-readback SS: PASS
+   SPEF TT: 108707 nets, 2033 drivers unannotated (2033 without a load, 1579 of them outputs without a net), 0 partially
+   views-readback TT: PASS
+   SPEF FF: 108707 nets, 2033 drivers unannotated (2033 without a load, 1579 of them outputs without a net), 0 partially
+   views-readback FF: PASS
+
+The read-back's slack lines come from the views' own SDC (constraints/views.sdc, no driving cell), so they are not
+sign-off figures.
+
+Hand-off record
+---------------
+
+``make handoff-record HANDOFF_RUN=release`` in the clone, at ab56302, wrote runs/handoff.rst from this build: both
+netlists instantiate no withdrawn macro (8 fakeram_256x128 each), and the release run's own ``+test=latency`` run
+measured 3 cycles for a micro-cache hit and 7 for a shared-cache hit.

@@ -17,23 +17,24 @@ north band, and the two bus stages (dark green) in the west and east columns.
 
 ## Status
 
-The tree of release 1.1 is signed off: `make signoff SIGNOFF_JOBS=8` in a clean clone of 20bd36b gave SIGNOFF PASS (28 groups
-passed; frozen, antenna, rebuilt, levels, faults and record do not apply), and the project's own checks after it
-passed 7 of 7. It is the layout that was signed off at
-6ace6c1, whose every flow stage the run kept by its input hashes, with the bench's two known faults fixed
-(doc/design_review.rst, rows 35 and 39). The views came out byte for byte as before but for the SPEF date lines
-(runs/release11.rst). The `signoff run --release` run on the same build has not been run yet, so `v1.1` is not
-tagged.
+Release 1.1 is signed off. `make signoff SIGNOFF_JOBS=8` in a clean clone of 20bd36b gave SIGNOFF PASS (28 groups
+passed) and the project's own checks after it passed 7 of 7; `signoff run signoff/pokhara_tlb.toml --release` on the
+same build, at 27ef4a2 with that run's runs/signoff.csv, gave SIGNOFF PASS with 29 groups passed, the record check
+among them (runs/release11.rst). The layout is the one signed off at 6ace6c1, whose every flow stage the run kept by
+its input hashes, with the bench's two known faults fixed (doc/design_review.rst, rows 35 and 39). The tag's tree
+differs from 20bd36b and 27ef4a2 in no input of a flow stage or of the sign-off run, only in records, docs, the pin
+traces, the open-item probe, the hand-off record's script and one test patch.
 
 | tag | commit | state |
 |---|---|---|
 | `v1.0` | 99cbaec | not signed off: setup, port-register skew and slew missed (runs/history.rst) |
-| `v1.1` | - | not yet tagged: `make signoff` of 20bd36b passed, the `--release` run is to follow |
+| `v1.1` | the commit that adds this row | signed off: `make signoff` of 20bd36b and `--release` of 27ef4a2 passed |
 
 ## Targets and results
 
 Every figure comes from the sign-off command's run within release 1.1's clean-checkout `make signoff` of 20bd36b
-(runs/release11.rst) unless the last column names another run. Paths through the macros rest on
+(runs/release11.rst) unless the last column names another run; the `--release` run of 27ef4a2 gave every figure
+again. Paths through the macros rest on
 the memory's typical-only view with a 10% derate, so those figures are estimates.
 
 | target | specification | measured | run |
@@ -48,7 +49,7 @@ the memory's typical-only view with a 10% derate, so those figures are estimates
 | DRC and LVS | kit deck | LVS passed, DRC passed, 0 router violations | |
 | final netlist against the RTL | equivalent | sign-off rtl and equiv passed | |
 | gate simulation | every bench run on both netlists | 24 of 24 passed | |
-| micro-cache and shared-cache hit latency | at most 3 and 7 cycles | 3 and 7 | bench `+test=latency` (runs/handoff.rst) |
+| micro-cache and shared-cache hit latency | at most 3 and 7 cycles | 3 and 7 | bench `+test=latency` of the `--release` run (runs/handoff.rst) |
 | lookups a cycle | 8 micro, 4 shared | 8.000 and 4.000 | bench `+test=workload` |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | |
 | SLVT share | at most 25% of cells | 13.9% | own check `slvt-share` |
