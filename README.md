@@ -28,7 +28,7 @@ traces, the open-item probe, the hand-off record's script and one test patch.
 | tag | commit | state |
 |---|---|---|
 | `v1.0` | 99cbaec | not signed off: setup, port-register skew and slew missed (runs/history.rst) |
-| `v1.1` | the commit that adds this row | signed off: `make signoff` of 20bd36b and `--release` of 27ef4a2 passed |
+| `v1.1` | 6d91510 | signed off: `make signoff` of 20bd36b and `--release` of 27ef4a2 passed |
 
 ## Targets and results
 
