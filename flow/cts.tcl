@@ -22,13 +22,32 @@ foreach pin $memory_pins {
   disconnect_pin [get_nets -of_objects $pin] $pin
 }
 
-# trees for clk and reg_clk. The non-default rule is left off because repair after the tree stops with
-# ODB-0445 when the root nets carry one
+# clock gates beside the registers that they feed
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+}
+detailed_placement
+
+# One tree for each clock. With insertion delays the builder hangs the clock gates on a tree of their own beside
+# the registers' tree, both straight from the port (release 1.1: 9,104 gated registers at 443 ps and 6,607 free ones
+# at 429 ps, with no common cell). Without them gates, registers and memories share one trunk, and the gates are
+# lifted up it below. The non-default rule is left off because repair after the tree stops with ODB-0445 when
+# the root nets carry one.
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -repair_clock_nets \
+  -no_insertion_delay \
   -apply_ndr none
 detailed_placement
 
@@ -89,8 +108,35 @@ foreach inst [$block getInsts] {
 puts "cts: $moved clock buffers moved to their loads across a memory"
 detailed_placement
 
-# registers behind clock gates to the free registers' mean at SS
+# The builder puts its root at the centre of the sinks, so the clk port drove 160 um of wire. One root cell stands
+# at each clock port instead, and every branch of that clock shares it.
+set dbu [$block getDbUnitsPerMicron]
+foreach port {clk reg_clk} {
+  set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  insert_buffer -net $port -buffer_cell BUFx16f_ASAP7_75t_L \
+    -location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] [expr {[$port_box yMin] / double($dbu) - 2.0}]] \
+    -buffer_name clkbuf_root_$port -net_name clknet_root_$port
+  set loads [[[$block findBTerm $port] getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "cts: the $port port drives [llength $loads] cells after its root cell went in"
+  }
+  [[[[lindex $loads 0] getInst] findITerm Y] getNet] setSigType CLOCK
+}
+detailed_placement
 set_propagated_clock [all_clocks]
+
+# Each gate's registers come one gate and two buffer levels after the free registers beside them. A gate is
+# lifted to the trunk net whose arrival is the free registers' mean less its own delay. Three gates or more on one
+# net get a buffer of their own beside them, fed from one level higher, so that the trunk carries no long wires.
+estimate_parasitics -placement
+lift_clock_gates ss 3
+estimate_parasitics -placement
+raise_gate_feeds ss 25.0 3
+
+# leaf nets to the mean of every register at SS
+align_clock_leaves ss 15.0 3
+
+# gates still more than 10 ps early get delay buffers ahead of them
 balance_clock_gates {estimate_parasitics -placement} ss 10.0 8
 detailed_placement
 
@@ -143,6 +189,22 @@ foreach {memory source} $memory_sources {
   $buffer setPlacementStatus PLACED
 }
 detailed_placement
+
+# no later repair may buffer the clock network
+set clock_nets 0
+foreach cell [clock_network_cells] {
+  foreach iterm [$cell getITerms] {
+    if {[[$iterm getMTerm] getName] in {A Y CLK GCLK} && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+      incr clock_nets
+    }
+  }
+}
+foreach port {clk reg_clk} {
+  [[$block findBTerm $port] getNet] setDoNotTouch 1
+}
+puts "cts: $clock_nets clock net pins held from repair"
+check_clock_cells
 
 # the SDC, with port delays counting from the mean arrival of the built tree
 read_timing {estimate_parasitics -placement}

@@ -41,17 +41,6 @@ if {$step eq "global"} {
   foreach round {1 2} {
     global_route -start_incremental
 
-    # Routed clock wires delay the free tree more than the short gated branches, and in run4 a tracker entry
-    # captured 68 ps ahead of its launch after extraction. The gates are balanced again on route parasitics.
-    if {$round == 1} {
-      # insert_buffer legalizes the buffer it places through the detailed placer, whose grid exists only
-      # once detailed_placement has run in the session; without it run6 stopped here with SIGFPE in
-      # dpl::Opendp::pointOffMacro. The placement is legal already, so this moves nothing.
-      detailed_placement
-      set added [balance_clock_gates {estimate_parasitics -global_routing} ss 10.0 2 clkdelay_route]
-      puts "route: $added buffers ahead of clock gates at global route"
-    }
-
     # Slew misses after extraction were up to 60% over their global-route estimate on long nets, so the
     # margin is wider here and the nets are repaired in both rounds.
     repair_design -slew_margin 25 -cap_margin 15

@@ -236,3 +236,230 @@ proc balance_clock_gates {parasitics scene tolerance rounds {prefix clkdelay}} {
   }
   return $added
 }
+
+# cells that pass the clock from the clock ports down to the register and memory pins
+proc clock_network_cells {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port {clk reg_clk} {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  set cells {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match INV* $master] && ![string match ICG* $master]} continue
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      lappend cells $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# The tree is built once, by the clock stage, and no later repair may put a cell inside it. Every cell of the clock
+# network carries a name that the clock stage gives.
+proc check_clock_cells {} {
+  set foreign {}
+  set count 0
+  foreach inst [clock_network_cells] {
+    incr count
+    set name [$inst getName]
+    set known 0
+    foreach pattern {clkbuf_* clkload* clkgate_feed_* clkleaf_delay_* clkdelay_[0-9]* *u_icg} {
+      if {[string match $pattern $name]} {
+        set known 1
+      }
+    }
+    if {!$known} {
+      lappend foreign "$name ([[$inst getMaster] getName])"
+    }
+  }
+  if {[llength $foreign]} {
+    error "clock network: [llength $foreign] of $count cells were not placed by the clock stage: [lrange $foreign 0 9]"
+  }
+  puts "clock network: $count cells, each from the clock stage"
+  return $count
+}
+
+# clock arrival of every clk register at a scene, by the clock gate that it sits behind ("" for none)
+proc register_arrivals {scene} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [clock_pins_of [all_registers -clock clk -edge_triggered]] {
+    dict lappend arrivals [clock_gate_of $pin] [clock_arrival $pin $scene]
+  }
+  return $arrivals
+}
+
+# the net up the clock network from a cell's clock input whose arrival is nearest the target; the search stops
+# at a clock gate and below the root cell, and 40 ps above the target
+proc clock_net_nearest {iterm target scene} {
+  set net [$iterm getNet]
+  set best $net
+  set best_error [expr {abs([clock_arrival [iterm_pin $iterm] $scene] - $target)}]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+    if {[$net getFirstOutput] eq "NULL"} break
+    set arrival [clock_arrival [iterm_pin $input] $scene]
+    if {abs($arrival - $target) < $best_error} {
+      set best $net
+      set best_error [expr {abs($arrival - $target)}]
+    }
+    if {$arrival < $target - 40} break
+  }
+  return $best
+}
+
+# each gate to the net whose arrival is the free registers' mean less the gate's own delay, through a feed buffer
+# beside the gates where group_size or more go to one net
+proc lift_clock_gates {scene group_size} {
+  set block [ord::get_db_block]
+  set arrivals [register_arrivals $scene]
+  set target_mean [lindex [statistics [dict get $arrivals {}]] 0]
+  set groups {}
+  dict for {gate times} $arrivals {
+    if {$gate eq ""} continue
+    set clock_pin [$gate findITerm CLK]
+    set own [expr {[lindex [statistics $times] 0] - [clock_arrival [iterm_pin $clock_pin] $scene]}]
+    set net [clock_net_nearest $clock_pin [expr {$target_mean - $own}] $scene]
+    if {$net ne [$clock_pin getNet]} {
+      dict lappend groups [$net getName] $gate
+    }
+  }
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set feeds 0
+  set direct 0
+  dict for {name gates} $groups {
+    set net [$block findNet $name]
+    set source ""
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+      set source [[[$driver getInst] findITerm A] getNet]
+      if {[$source getFirstOutput] eq "NULL"} {
+        set source ""
+      }
+    }
+    if {[llength $gates] < $group_size || $source eq ""} {
+      foreach gate $gates {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $net
+        incr direct
+      }
+      continue
+    }
+    set xs {}
+    set ys {}
+    set feed_net [odb::dbNet_create $block clkgate_feed_net_$feeds]
+    $feed_net setSigType CLOCK
+    foreach gate $gates {
+      lassign [[$gate findITerm CLK] getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $feed_net
+    }
+    set buffer [odb::dbInst_create $block $master clkgate_feed_$feeds]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $feed_net
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+    incr feeds
+  }
+  detailed_placement
+  puts [format "clock gates: free registers' mean %.1f ps at %s, %d gates lifted straight, %d through %d feed buffers" \
+    $target_mean $scene $direct [expr {[dict size $arrivals] - 1 - $direct}] $feeds]
+}
+
+# a feed whose gates' registers come later than the free registers' mean by more than the tolerance takes its
+# input from one level higher, a round at a time
+proc raise_gate_feeds {scene tolerance rounds} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [register_arrivals $scene]
+    set target_mean [lindex [statistics [dict get $arrivals {}]] 0]
+    set raised 0
+    foreach buffer [$block getInsts] {
+      if {![string match clkgate_feed_* [$buffer getName]]} continue
+      set times {}
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[dict exists $arrivals [$iterm getInst]]} {
+          lappend times {*}[dict get $arrivals [$iterm getInst]]
+        }
+      }
+      if {![llength $times] || [lindex [statistics $times] 0] - $target_mean < $tolerance} continue
+      set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+      set up [[[$driver getInst] findITerm A] getNet]
+      if {[$up getFirstOutput] eq "NULL"} continue
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $up
+      incr raised
+    }
+    puts [format "clock gates: round %d, %d feeds raised a level" $round $raised]
+    if {!$raised} break
+  }
+}
+
+# Leaf nets to the mean of every register: an early leaf gets a delay buffer ahead of its driver, a late one takes
+# its driver's input from the net up the tree whose arrival fits.
+proc align_clock_leaves {scene tolerance rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set leaves {}
+    set every {}
+    foreach pin [clock_pins_of [all_registers -clock clk -edge_triggered]] {
+      set time [clock_arrival $pin $scene]
+      lappend every $time
+      dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] $time
+    }
+    set target [lindex [statistics $every] 0]
+    set delayed 0
+    set lifted 0
+    dict for {net times} $leaves {
+      set off [expr {[lindex [statistics $times] 0] - $target}]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+      set input [[$driver getInst] findITerm A]
+      if {$off < -$tolerance} {
+        lassign [$input getAvgXY] found x y
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [iterm_pin $input]] \
+          -location [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]] \
+          -buffer_name clkleaf_delay_${round}_$delayed -net_name clkleaf_delay_net_${round}_$delayed
+        [$input getNet] setSigType CLOCK
+        incr delayed
+      } elseif {$off > $tolerance} {
+        set at_input [clock_arrival [iterm_pin $input] $scene]
+        set upper [clock_net_nearest $input [expr {$at_input - $off}] $scene]
+        if {$upper ne [$input getNet]} {
+          $input disconnect
+          $input connect $upper
+          incr lifted
+        }
+      }
+    }
+    detailed_placement
+    puts [format "clock leaves: round %d, mean %.1f ps at %s, %d delayed, %d lifted" $round $target $scene $delayed $lifted]
+    if {!$delayed && !$lifted} break
+  }
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
