@@ -93,3 +93,69 @@ HANDOFF_RUN ?= full
 handoff-record:
 	HANDOFF_RUN=$(HANDOFF_RUN) tclsh scripts/handoff_record.tcl $(CHECKS_FLOW) $(TECH_BUILD) $(SIGNOFF_BUILD) $(BENCH_DIR) $(HANDOFF_SCRATCH) \
 	  $(HANDOFF_RECORD) $(HANDOFF_FINAL)
+
+# wire RC of the placement and global-route estimates, fitted to the extraction of a detailed-routed database;
+# writes flow/rc.tcl, then checks the estimates again with it
+CALIBRATE_ROUTED ?= $(CHECKS_FLOW)/8_route.odb
+CALIBRATE_GROUTE ?= $(CHECKS_FLOW)/7_groute.odb
+CALIBRATE_SPEF ?= $(CHECKS_FLOW)/8_route.spef
+CALIBRATE_RC ?= flow/rc.tcl
+CALIBRATE_BUILD ?= $(CHECKS_BUILD)/calibrate_rc
+CALIBRATE_PLATFORM ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
+calibrate_env = CALIBRATE_ROUTED=$(CALIBRATE_ROUTED) CALIBRATE_GROUTE=$(CALIBRATE_GROUTE) \
+  CALIBRATE_SPEF=$(CALIBRATE_SPEF) CALIBRATE_OUT=$(CALIBRATE_BUILD)
+calibrate_fit = $(CHECKS_PYTHON) scripts/calibrate_rc.py --run $(CALIBRATE_BUILD) --spef $(CALIBRATE_SPEF) \
+  --platform $(CALIBRATE_PLATFORM) --rc $(CALIBRATE_RC)
+
+# the stage targets are not declared phony, since make skips pattern rules for phony targets; none of them
+# names a file, so each runs every time
+.PHONY: calibrate-rc calibrate-rc-fails
+
+calibrate-rc-routed:
+	@for file in $(CALIBRATE_ROUTED) $(CALIBRATE_GROUTE) $(CALIBRATE_SPEF); do \
+	  test -f $$file || { echo "calibrate-rc: $$file does not exist"; exit 1; }; done
+	mkdir -p $(CALIBRATE_BUILD)
+	rm -f $(CALIBRATE_BUILD)/summary.txt
+	$(calibrate_env) CALIBRATE_STEP=routed $(CHECKS_OPENROAD) scripts/calibrate_rc.tcl \
+	  > $(CALIBRATE_BUILD)/routed.log 2>&1 || { tail -5 $(CALIBRATE_BUILD)/routed.log; exit 1; }
+
+calibrate-rc-platform-%: calibrate-rc-routed
+	$(calibrate_env) CALIBRATE_STEP=estimate CALIBRATE_TAG=platform CALIBRATE_RC= CALIBRATE_MODE=$* \
+	  $(CHECKS_OPENROAD) scripts/calibrate_rc.tcl > $(CALIBRATE_BUILD)/platform_$*.log 2>&1 \
+	  || { tail -5 $(CALIBRATE_BUILD)/platform_$*.log; exit 1; }
+
+calibrate-rc-calibrated-%: calibrate-rc-fit
+	$(calibrate_env) CALIBRATE_STEP=estimate CALIBRATE_TAG=calibrated CALIBRATE_RC=$(abspath $(CALIBRATE_RC)) \
+	  CALIBRATE_MODE=$* $(CHECKS_OPENROAD) scripts/calibrate_rc.tcl > $(CALIBRATE_BUILD)/calibrated_$*.log 2>&1 \
+	  || { tail -5 $(CALIBRATE_BUILD)/calibrated_$*.log; exit 1; }
+
+calibrate-rc-fit: calibrate-rc-platform-global_routing calibrate-rc-platform-placement
+	$(calibrate_fit) --database "$$(md5sum $(CALIBRATE_GROUTE) $(CALIBRATE_ROUTED) $(CALIBRATE_SPEF) \
+	  | awk '{count = split($$2, path, "/"); printf "%s%s (md5 %.8s)", NR > 1 ? ", " : "", path[count], $$1}')"
+
+calibrate-rc: calibrate-rc-calibrated-global_routing calibrate-rc-calibrated-placement
+	$(calibrate_fit) --database - --check calibrated
+
+# the fit on a copy of the last run's output with one net taken out of the global-route lengths, and the
+# dump with a database that does not exist; both must stop
+calibrate-rc-fails:
+	test -f $(CALIBRATE_BUILD)/gr_lengths.csv || { echo "calibrate-rc-fails: run make calibrate-rc first"; exit 1; }
+	rm -rf $(CALIBRATE_BUILD)/broken
+	mkdir -p $(CALIBRATE_BUILD)/broken
+	cp $(CALIBRATE_BUILD)/*.txt $(CALIBRATE_BUILD)/*.csv $(CALIBRATE_BUILD)/*.rpt $(CALIBRATE_BUILD)/platform_*_ss.spef \
+	  $(CALIBRATE_BUILD)/broken
+	sed -i '/^grt: clk /d' $(CALIBRATE_BUILD)/broken/gr_lengths.csv
+	if $(CHECKS_PYTHON) scripts/calibrate_rc.py --run $(CALIBRATE_BUILD)/broken --spef $(CALIBRATE_SPEF) \
+	  --platform $(CALIBRATE_PLATFORM) --rc $(CALIBRATE_BUILD)/broken/rc.tcl --database broken \
+	  > $(CALIBRATE_BUILD)/broken/fit.log 2>&1; then \
+	  echo "calibrate-rc-fails: the fit passed with a net missing"; exit 1; fi
+	grep -q 'missing from the global-route lengths, e.g. clk$$' $(CALIBRATE_BUILD)/broken/fit.log \
+	  || { tail -5 $(CALIBRATE_BUILD)/broken/fit.log; echo "calibrate-rc-fails: the fit failed, but not on clk"; exit 1; }
+	if CALIBRATE_ROUTED=$(CALIBRATE_BUILD)/broken/none.odb CALIBRATE_GROUTE=$(CALIBRATE_GROUTE) \
+	  CALIBRATE_SPEF=$(CALIBRATE_SPEF) CALIBRATE_OUT=$(CALIBRATE_BUILD)/broken CALIBRATE_STEP=routed \
+	  $(CHECKS_OPENROAD) scripts/calibrate_rc.tcl > $(CALIBRATE_BUILD)/broken/routed.log 2>&1; then \
+	  echo "calibrate-rc-fails: the dump passed without a database"; exit 1; fi
+	grep -q 'none.odb does not exist' $(CALIBRATE_BUILD)/broken/routed.log \
+	  || { tail -5 $(CALIBRATE_BUILD)/broken/routed.log; echo "calibrate-rc-fails: the dump failed otherwise"; exit 1; }
+	@grep -h 'calibrate:' $(CALIBRATE_BUILD)/broken/fit.log $(CALIBRATE_BUILD)/broken/routed.log
+	@echo "calibrate-rc-fails: the fit and the dump stopped as they should"
