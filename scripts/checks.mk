@@ -131,7 +131,7 @@ calibrate-rc-calibrated-%: calibrate-rc-fit
 
 calibrate-rc-fit: calibrate-rc-platform-global_routing calibrate-rc-platform-placement
 	$(calibrate_fit) --database "$$(md5sum $(CALIBRATE_GROUTE) $(CALIBRATE_ROUTED) $(CALIBRATE_SPEF) \
-	  | awk '{count = split($$2, path, "/"); printf "%s%s (md5 %.8s)", NR > 1 ? ", " : "", path[count], $$1}')"
+	  | awk '{count = split($$2, path, "/"); printf "%s%s (md5 %.8s)", (NR > 1 ? ", " : ""), path[count], $$1}')"
 
 calibrate-rc: calibrate-rc-calibrated-global_routing calibrate-rc-calibrated-placement
 	$(calibrate_fit) --database - --check calibrated
