@@ -195,7 +195,7 @@ def main():
     # the calibration: the extraction against the global-route lengths, which folds detour and layer changes in
     fit_cap = least_squares([length_g[n][1:] for n in names], [cap[n] for n in names])
     fit_res = least_squares([length_g[n][1:] for n in names], [res[n] - via_res[n] for n in names])
-    clock_cap = least_squares([length_g[n][4:] for n in groups["clock"]], [cap[n] for n in groups["clock"]])
+    clock_cap = least_squares([length_g[n][1:] for n in groups["clock"]], [cap[n] for n in groups["clock"]], True)
     for layer, c, r in zip(ROUTED, fit_cap, fit_res):
         if c <= 0.0 or r <= 0.0:
             raise SystemExit(f"calibrate: the fit gives {layer} a capacitance of {c:.4f} fF/um and a resistance of "
@@ -224,7 +224,6 @@ def main():
     for i, layer in enumerate(LAYERS):
         r0, c0 = layers[layer]
         if layer == "M1":
-            lines.append(f"{layer:6s} {c0:8.4f} {unit_cap[i]:8.4f} {'-':>8s} {'-':>7s} {r0:8.2f} {unit_res[i]:8.2f}")
             continue
         c1, r1 = fit_cap[i - 1], fit_res[i - 1]
         lines.append(f"{layer:6s} {c0:8.4f} {unit_cap[i]:8.4f} {c1:8.4f} {c1 / c0:7.3f} "
@@ -232,7 +231,7 @@ def main():
     lines.append(f"via resistance from the routed fit: {unit_res[-1]:.2f} ohm a via")
     lines.append(f"resistance delay factor: {delay_factor:.3f}, from {len(long_nets)} nets of {LONG_NET:.0f} um or more "
                  f"in global route")
-    lines.append("clock nets alone, C fit on M5 to M7: " + " ".join(f"{c:.4f}" for c in clock_cap))
+    lines.append("clock nets alone, C fit on M2 to M7: " + " ".join(f"{c:.4f}" for c in clock_cap))
 
     # where the global-route gap comes from, summed over the nets of each group
     lines.append("")
@@ -245,6 +244,16 @@ def main():
         estimate_sum = sum(gr_cap[n] for n in members)
         lines.append(f"{group:8s} {extracted_sum:12.0f} {routed_platform:12.0f} {guided_platform:12.0f} "
                      f"{estimate_sum:12.0f}")
+
+    lines.append("resistance sums (kohm): extracted, its vias by the routed fit, platform RC on routed lengths with "
+                 "17.2 ohm vias, the estimate")
+    for group, members in groups.items():
+        extracted_sum = sum(res[n] for n in members)
+        via_sum = unit_res[-1] * sum(routed[n][1] for n in members)
+        routed_platform = sum(sum(layers[l][0] * length_d[n][i] for i, l in enumerate(LAYERS)) + 17.2 * routed[n][1]
+                              for n in members)
+        lines.append(f"{group:8s} {extracted_sum / 1e3:12.0f} {via_sum / 1e3:12.0f} {routed_platform / 1e3:12.0f} "
+                     f"{sum(gr_res[n] for n in members) / 1e3:12.0f}")
 
     # placement estimate: one length a net, from the estimate's own capacitance; capacitance by the ratio of
     # sums, resistance so that the delay of the long nets matches, as above
