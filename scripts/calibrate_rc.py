@@ -201,9 +201,9 @@ def main():
             raise SystemExit(f"calibrate: the fit gives {layer} a capacitance of {c:.4f} fF/um and a resistance of "
                              f"{r:.2f} ohm/um")
 
-    # Resistance and capacitance fitted to their sums leave the Elmore delay of long nets short, since the routed
-    # tree puts more resistance ahead of the far loads. The resistance of every layer is scaled by one factor, so
-    # that the predicted delay of the nets of LONG_NET um or more matches the extraction; delay is linear in R.
+    # Resistance and capacitance fitted to their sums leave the Elmore delay of long nets short, since sums do not
+    # hold where along a net they lie. The resistance of every layer is scaled by one factor, so that the predicted
+    # delay of the nets of LONG_NET um or more matches the extraction; delay is linear in R.
     gr_table = estimates["platform", "global_routing"]
     long_nets = [n for n in names if sum(guided[n][2]) >= LONG_NET]
     predicted = 0.0
