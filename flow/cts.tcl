@@ -3,16 +3,16 @@ source [file join $project_root flow timing.tcl]
 
 read_db [file join $build_dir 5_place.odb]
 set_dont_use $dont_use_cells
-source [file join $platform_dir setRC.tcl]
+read_wire_rc
 
 # the builder needs the clocks alone; the SDC is read once, after the tree, because OpenSTA cannot
 # replace an input delay that counts from a reference pin (a second read left hold checks of -61 ns)
 create_clock -name clk -period 1250 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
-# the platform's clock wire estimate is 51 ohm/um; the tree is routed on M5 and above at about 19. On M4 the
-# router took the trunks around the memory row, whose blockage covers M1 to M4, and doubled their length
-set_wire_rc -clock -layer M5
+# The clock wire estimate is the fitted one (flow/rc.tcl), since about 70% of the routed clock wire lies on M2 to
+# M4: the router keeps only the trunks on M5 to M7, and the leaf nets take the signal layers. On M4 the router took
+# the trunks around the memory row, whose blockage covers M1 to M4, and doubled their length.
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # the memories leave the net while the tree is built: on the builder's tree their clock came at or after that of

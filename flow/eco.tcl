@@ -8,7 +8,7 @@ if {$step ni {repair route reroute}} {
 
 read_db [file join $build_dir [dict get {repair 8_route.odb route 9_eco_placed.odb reroute 9_eco_placed.odb} $step]]
 set_dont_use $dont_use_cells
-source [file join $platform_dir setRC.tcl]
+read_wire_rc
 # the router keeps clock nets on their own layers only when it knows them as clocks, and the SDC is read
 # after global route (run5's log: Found 0 clock nets)
 create_clock -name clk -period 1250 [get_ports clk]

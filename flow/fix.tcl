@@ -8,7 +8,7 @@ source [file join $project_root flow timing.tcl]
 
 read_db [file join $build_dir 9_swap.odb]
 set_dont_use $dont_use_cells
-source [file join $platform_dir setRC.tcl]
+read_wire_rc
 set spef [file join $build_dir 9_eco.spef]
 read_timing [list read_extracted $spef]
 set timing [file join $report_dir 9_fix_timing.rpt]

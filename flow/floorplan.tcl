@@ -4,7 +4,7 @@ read_verilog [file join $build_dir 1_synth.v]
 link_design pokhara_tlb
 set_dont_use $dont_use_cells
 read_constraints [file join $project_root constraints flow.sdc]
-source [file join $platform_dir setRC.tcl]
+read_wire_rc
 check_constraints [file join $report_dir 2_check_setup.txt]
 
 # cell area by band, with every flop at the size of its scan twin

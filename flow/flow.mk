@@ -10,7 +10,7 @@ export FLOW_HOME
 
 FLOW_RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_CONSTRAINTS := $(filter-out constraints/func.sdc constraints/shift.sdc constraints/ports_shift.sdc,$(sort $(wildcard constraints/*.sdc)))
-FLOW_COMMON := flow/load.tcl flow/checks.tcl $(TECH_BUILD)/memories.tcl $(FLOW_CONSTRAINTS)
+FLOW_COMMON := flow/load.tcl flow/rc.tcl flow/checks.tcl $(TECH_BUILD)/memories.tcl $(FLOW_CONSTRAINTS)
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # a stage reruns only when the content of one of its inputs changes: each input has a stamp whose

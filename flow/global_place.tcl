@@ -3,7 +3,7 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 read_db [file join $build_dir 4_scan.odb]
 set_dont_use $dont_use_cells
 read_constraints [file join $project_root constraints flow.sdc]
-source [file join $platform_dir setRC.tcl]
+read_wire_rc
 check_constraints [file join $report_dir 5_1_check_setup.txt]
 
 # synthesis buffers go, and every port gets a buffer of its own

@@ -35,3 +35,10 @@ foreach {corner tag} {ss SS ff FF} {
 
 # cells that repair never inserts, applied once the design is linked
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# the platform's wire RC, then the values fitted to the extraction of a routed run
+proc read_wire_rc {} {
+  global platform_dir project_root
+  source [file join $platform_dir setRC.tcl]
+  source [file join $project_root flow rc.tcl]
+}

@@ -8,7 +8,7 @@ if {$step ni {global detailed}} {
 
 read_db [file join $build_dir [dict get {global 6_cts.odb detailed 7_groute.odb} $step]]
 set_dont_use $dont_use_cells
-source [file join $platform_dir setRC.tcl]
+read_wire_rc
 
 # the router keeps clock nets on their own layers only when it knows them as clocks, and the SDC is read
 # after global route (run5's log: Found 0 clock nets)
