@@ -17,7 +17,10 @@ if {![info exists ::env(FLOW_TIMING_DRIVEN)] || $::env(FLOW_TIMING_DRIVEN)} {
   lappend placement_options -timing_driven -keep_resize_below_overflow 0
 }
 global_placement {*}$placement_options
-detailed_placement
+
+# The placer leaves a few tracker cells in full corners of their region, and the legalizer's default reach of
+# 500 sites and 100 rows found no site for two of them (DPL-0036). They moved up to 42 um when it could reach farther.
+detailed_placement -max_displacement {100 100}
 global_connect
 
 # legal cells, fixed macros inside the core and whole supplies, or the stage stops
