@@ -190,6 +190,11 @@ foreach {memory source} $memory_sources {
 }
 detailed_placement
 
+# clock buffers that the retaps left idle go, and every cell of the tree is marked as the clock stage's
+puts "cts: [remove_idle_clock_buffers] idle clock buffers removed"
+detailed_placement
+puts "cts: [mark_clock_cells] clock network cells marked"
+
 # no later repair may buffer the clock network
 set clock_nets 0
 foreach cell [clock_network_cells] {
@@ -217,6 +222,7 @@ repair_timing -setup_margin 5 -hold_margin 10 -repair_tns 100 -verbose
 detailed_placement
 global_connect
 
+check_clock_cells
 check_macros
 check_placement -verbose -report_file_name [file join $report_dir 6_check_placement.rpt]
 check_supply_pins

@@ -52,6 +52,7 @@ if {$step eq "global"} {
   }
   global_connect
 
+  check_clock_cells
   check_placement -verbose -report_file_name [file join $report_dir 7_check_placement.rpt]
   check_supply_pins
 

@@ -193,6 +193,45 @@ proc clock_gate_of {pin} {
   }
 }
 
+# Arrivals are aligned to the free registers around each clock cell rather than to the mean of the block: the north
+# band is a long branch from the trunk, and a gate aligned to the block's mean there captured 93 ps ahead of the
+# free registers that launch into it. The mean is taken over a 60 um square, or over the block where that square
+# holds fewer than 20 free registers.
+proc local_arrivals {scene} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set bins {}
+  set every {}
+  sta::worst_slack_cmd max
+  foreach pin [clock_pins_of [all_registers -clock clk -edge_triggered]] {
+    if {[clock_gate_of $pin] ne ""} continue
+    set time [clock_arrival $pin $scene]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    dict lappend bins [expr {int($x / $dbu / 20)}],[expr {int($y / $dbu / 20)}] $time
+    lappend every $time
+  }
+  return [list $bins [lindex [statistics $every] 0]]
+}
+
+proc local_target {arrivals x y} {
+  lassign $arrivals bins mean
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set column [expr {int($x / $dbu / 20)}]
+  set row [expr {int($y / $dbu / 20)}]
+  set times {}
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [expr {$column + $dx}],[expr {$row + $dy}]
+      if {[dict exists $bins $key]} {
+        lappend times {*}[dict get $bins $key]
+      }
+    }
+  }
+  if {[llength $times] < 20} {
+    return $mean
+  }
+  return [lindex [statistics $times] 0]
+}
+
 # The builder brings the registers behind clock gates 25 to 45 ps ahead of the free ones. Each gate whose
 # registers arrive earlier than the free registers' mean by more than the tolerance gets one more buffer ahead of
 # its clock pin, a round at a time, with the parasitics estimated again after each
@@ -206,11 +245,7 @@ proc balance_clock_gates {parasitics scene tolerance rounds {prefix clkdelay}} {
   for {set round 1} {$round <= $rounds} {incr round} {
     {*}$parasitics
     sta::worst_slack_cmd max
-    set free {}
-    foreach pin [dict get $gates {}] {
-      lappend free [clock_arrival $pin $scene]
-    }
-    set target [lindex [statistics $free] 0]
+    set local [local_arrivals $scene]
     set early 0
     dict for {gate pins} $gates {
       if {$gate eq ""} continue
@@ -219,6 +254,7 @@ proc balance_clock_gates {parasitics scene tolerance rounds {prefix clkdelay}} {
         lappend times [clock_arrival $pin $scene]
       }
       set mean [lindex [statistics $times] 0]
+      set target [local_target $local {*}[lrange [$gate getLocation] 0 1]]
       if {$target - $mean <= $tolerance} continue
       set clock_pin [get_pins "[$gate getName]/CLK"]
       lassign [$gate getLocation] x y
@@ -230,8 +266,8 @@ proc balance_clock_gates {parasitics scene tolerance rounds {prefix clkdelay}} {
       incr added
       incr early
     }
-    puts [format "balance: round %d, free registers' mean %.1f ps at %s, %d gates more than %.0f ps ahead" \
-      $round $target $scene $early $tolerance]
+    puts [format "balance: round %d at %s, %d gates more than %.0f ps ahead of the free registers around them" \
+      $round $scene $early $tolerance]
     if {!$early} break
   }
   return $added
@@ -265,29 +301,71 @@ proc clock_network_cells {} {
   return $cells
 }
 
-# The tree is built once, by the clock stage, and no later repair may put a cell inside it. Every cell of the clock
-# network carries a name that the clock stage gives.
+# The tree is built once, by the clock stage, which marks each of its cells. A cell in the clock network without
+# the mark came from a later repair, and a clock buffer that drives nothing is left over from a retap (the builder's
+# dummy loads, clkload*, drive nothing by design).
+proc mark_clock_cells {} {
+  set count 0
+  foreach inst [clock_network_cells] {
+    if {[odb::dbIntProperty_find $inst clock_tree] eq "NULL"} {
+      odb::dbIntProperty_create $inst clock_tree 1
+    }
+    incr count
+  }
+  return $count
+}
+
 proc check_clock_cells {} {
   set foreign {}
+  set idle {}
   set count 0
   foreach inst [clock_network_cells] {
     incr count
-    set name [$inst getName]
-    set known 0
-    foreach pattern {clkbuf_* clkload* clkgate_feed_* clkleaf_delay_* clkdelay_[0-9]* *u_icg} {
-      if {[string match $pattern $name]} {
-        set known 1
+    if {[odb::dbIntProperty_find $inst clock_tree] eq "NULL"} {
+      lappend foreign "[$inst getName] ([[$inst getMaster] getName])"
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm GCLK]
+    }
+    if {[string match clkload* [$inst getName]]} continue
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] < 2} {
+      lappend idle [$inst getName]
+    }
+  }
+  if {[llength $foreign] || [llength $idle]} {
+    error "clock network: of $count cells, [llength $foreign] were not placed by the clock stage [lrange $foreign 0 9]\
+      and [llength $idle] drive nothing [lrange $idle 0 9]"
+  }
+  puts "clock network: $count cells, each from the clock stage and each with a load"
+  return $count
+}
+
+# clock buffers that a retap left without a load go, with their nets, until none is left
+proc remove_idle_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set idle {}
+    foreach inst [clock_network_cells] {
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [string match clkload* [$inst getName]]} continue
+      set net [$output getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+        lappend idle $inst
       }
     }
-    if {!$known} {
-      lappend foreign "$name ([[$inst getMaster] getName])"
+    if {![llength $idle]} break
+    foreach inst $idle {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
     }
   }
-  if {[llength $foreign]} {
-    error "clock network: [llength $foreign] of $count cells were not placed by the clock stage: [lrange $foreign 0 9]"
-  }
-  puts "clock network: $count cells, each from the clock stage"
-  return $count
+  return $removed
 }
 
 # clock arrival of every clk register at a scene, by the clock gate that it sits behind ("" for none)
@@ -328,13 +406,14 @@ proc clock_net_nearest {iterm target scene} {
 proc lift_clock_gates {scene group_size} {
   set block [ord::get_db_block]
   set arrivals [register_arrivals $scene]
-  set target_mean [lindex [statistics [dict get $arrivals {}]] 0]
+  set local [local_arrivals $scene]
   set groups {}
   dict for {gate times} $arrivals {
     if {$gate eq ""} continue
     set clock_pin [$gate findITerm CLK]
     set own [expr {[lindex [statistics $times] 0] - [clock_arrival [iterm_pin $clock_pin] $scene]}]
-    set net [clock_net_nearest $clock_pin [expr {$target_mean - $own}] $scene]
+    set target [local_target $local {*}[lrange [$gate getLocation] 0 1]]
+    set net [clock_net_nearest $clock_pin [expr {$target - $own}] $scene]
     if {$net ne [$clock_pin getNet]} {
       dict lappend groups [$net getName] $gate
     }
@@ -342,6 +421,7 @@ proc lift_clock_gates {scene group_size} {
   set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
   set feeds 0
   set direct 0
+  set fed 0
   dict for {name gates} $groups {
     set net [$block findNet $name]
     set source ""
@@ -377,10 +457,10 @@ proc lift_clock_gates {scene group_size} {
     $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
     $buffer setPlacementStatus PLACED
     incr feeds
+    incr fed [llength $gates]
   }
   detailed_placement
-  puts [format "clock gates: free registers' mean %.1f ps at %s, %d gates lifted straight, %d through %d feed buffers" \
-    $target_mean $scene $direct [expr {[dict size $arrivals] - 1 - $direct}] $feeds]
+  puts "clock gates: $direct lifted straight, $fed through $feeds feed buffers"
 }
 
 # a feed whose gates' registers come later than the free registers' mean by more than the tolerance takes its
@@ -390,7 +470,7 @@ proc raise_gate_feeds {scene tolerance rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set arrivals [register_arrivals $scene]
-    set target_mean [lindex [statistics [dict get $arrivals {}]] 0]
+    set local [local_arrivals $scene]
     set raised 0
     foreach buffer [$block getInsts] {
       if {![string match clkgate_feed_* [$buffer getName]]} continue
@@ -400,7 +480,9 @@ proc raise_gate_feeds {scene tolerance rounds} {
           lappend times {*}[dict get $arrivals [$iterm getInst]]
         }
       }
-      if {![llength $times] || [lindex [statistics $times] 0] - $target_mean < $tolerance} continue
+      if {![llength $times]} continue
+      set target [local_target $local {*}[lrange [$buffer getLocation] 0 1]]
+      if {[lindex [statistics $times] 0] - $target < $tolerance} continue
       set driver [[[$buffer findITerm A] getNet] getFirstOutput]
       if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
       set up [[[$driver getInst] findITerm A] getNet]
@@ -422,21 +504,18 @@ proc align_clock_leaves {scene tolerance rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
+    set local [local_arrivals $scene]
     set leaves {}
-    set every {}
     foreach pin [clock_pins_of [all_registers -clock clk -edge_triggered]] {
-      set time [clock_arrival $pin $scene]
-      lappend every $time
-      dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] $time
+      dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] [clock_arrival $pin $scene]
     }
-    set target [lindex [statistics $every] 0]
     set delayed 0
     set lifted 0
     dict for {net times} $leaves {
-      set off [expr {[lindex [statistics $times] 0] - $target}]
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
       set input [[$driver getInst] findITerm A]
+      set off [expr {[lindex [statistics $times] 0] - [local_target $local {*}[lrange [[$driver getInst] getLocation] 0 1]]}]
       if {$off < -$tolerance} {
         lassign [$input getAvgXY] found x y
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [iterm_pin $input]] \
@@ -455,7 +534,7 @@ proc align_clock_leaves {scene tolerance rounds} {
       }
     }
     detailed_placement
-    puts [format "clock leaves: round %d, mean %.1f ps at %s, %d delayed, %d lifted" $round $target $scene $delayed $lifted]
+    puts [format "clock leaves: round %d at %s, %d delayed, %d lifted" $round $scene $delayed $lifted]
     if {!$delayed && !$lifted} break
   }
 }
