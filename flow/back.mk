@@ -53,6 +53,19 @@ $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds &: \
   $(call flow_inputs,$(FLOW_BUILD)/9_fix.odb flow/final.tcl $(FLOW_BACK_COMMON))
 	@$(call flow_run,final,final)
 
+# the clock network holds only the clock stage's cells; the second target puts a foreign buffer in and expects a failure
+CLOCK_CELLS_DB ?= $(FLOW_BUILD)/6_cts.odb
+.PHONY: check-clock-cells check-clock-cells-fails
+check-clock-cells: $(CLOCK_CELLS_DB)
+	CLOCK_CELLS_DB=$< $(flow_openroad) flow/clock_cells.tcl
+
+check-clock-cells-fails: $(CLOCK_CELLS_DB)
+	if CLOCK_CELLS_DB=$< CLOCK_CELLS_BREAK=1 $(flow_openroad) flow/clock_cells.tcl > $(FLOW_BUILD)/logs/clock_cells_fails.log 2>&1; then \
+	  echo "check-clock-cells-fails: the check passed a foreign clock buffer"; exit 1; fi
+	grep -q 'foreign_clock_buffer' $(FLOW_BUILD)/logs/clock_cells_fails.log \
+	  || { tail -5 $(FLOW_BUILD)/logs/clock_cells_fails.log; echo "check-clock-cells-fails: the check failed otherwise"; exit 1; }
+	@echo "check-clock-cells-fails: the check failed on the foreign buffer as it should"
+
 .PHONY: cts groute route eco swap fix final
 cts: $(FLOW_BUILD)/6_cts.odb
 groute: $(FLOW_BUILD)/7_groute.odb
