@@ -30,8 +30,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[$iterm getInst] eq $inst} continue
     lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    error "cts: clock gate [$inst getName] drives no placed register"
   }
   $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
 }
@@ -111,10 +116,21 @@ detailed_placement
 # The builder puts its root at the centre of the sinks, so the clk port drove 160 um of wire. One root cell stands
 # at each clock port instead, and every branch of that clock shares it.
 set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
 foreach port {clk reg_clk} {
   set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  insert_buffer -net $port -buffer_cell BUFx16f_ASAP7_75t_L \
-    -location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] [expr {[$port_box yMin] / double($dbu) - 2.0}]] \
+  set x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+  if {[$port_box yMax] >= [$die yMax]} {
+    set y [expr {$y - 2.0}]
+  } elseif {[$port_box yMin] <= [$die yMin]} {
+    set y [expr {$y + 2.0}]
+  } elseif {[$port_box xMin] <= [$die xMin]} {
+    set x [expr {$x + 2.0}]
+  } else {
+    set x [expr {$x - 2.0}]
+  }
+  insert_buffer -net $port -buffer_cell BUFx16f_ASAP7_75t_L -location [list $x $y] \
     -buffer_name clkbuf_root_$port -net_name clknet_root_$port
   set loads [[[$block findBTerm $port] getNet] getITerms]
   if {[llength $loads] != 1} {
@@ -132,13 +148,6 @@ estimate_parasitics -placement
 lift_clock_gates ss 3
 estimate_parasitics -placement
 raise_gate_feeds ss 25.0 3
-
-# leaf nets to the mean of every register at SS
-align_clock_leaves ss 15.0 3
-
-# gates still more than 10 ps early get delay buffers ahead of them
-balance_clock_gates {estimate_parasitics -placement} ss 10.0 8
-detailed_placement
 
 # each memory gets a buffer of its own beside its clock pin, fed from the first net up the tree of its
 # input registers that arrives at least memory_lead ahead of their mean at FF, so that the memory captures
@@ -165,8 +174,17 @@ foreach pin $memory_pins {
   set net [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_nets] 0]
   while {1} {
     set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
-    if {[llength $driver] != 1 || [clock_arrival $driver ff] <= $target} break
-    set net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]]
+    if {[llength $driver] != 1} {
+      error "cts: the clock above [get_full_name $memory] reaches $net, which no cell drives"
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      error "cts: the clock above [get_full_name $memory] passes [get_full_name $cell], not a buffer"
+    }
+    if {[clock_arrival $driver ff] <= $target} break
+    set upper [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    if {![llength [get_pins -quiet -of_objects $upper -filter "direction == output"]]} break
+    set net [get_full_name $upper]
   }
   lappend memory_sources [sta::sta_to_db_inst $memory] [sta::sta_to_db_net [get_nets $net]]
   puts [format "cts: %s clock from %s, %d input registers, mean %.1f ps at FF" \
@@ -188,6 +206,41 @@ foreach {memory source} $memory_sources {
   $buffer setLocation [expr {$x - [$buffer_master getWidth] - 500}] $y
   $buffer setPlacementStatus PLACED
 }
+detailed_placement
+
+# the lead is counted at the memory's own clock pin: a memory whose pin comes less than memory_lead ahead of its
+# input registers' mean at FF takes its buffer's input from one level higher, for at most two rounds
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set raised 0
+  foreach pin $memory_pins {
+    set memory [get_cells -of_objects $pin]
+    set inputs [get_pins -of_objects $memory -filter "direction == input && name != clk"]
+    set times {}
+    foreach register [clock_pins_of [get_fanin -to $inputs -startpoints_only -only_cells -flat]] {
+      lappend times [clock_arrival $register ff]
+    }
+    set lead [expr {[lindex [statistics $times] 0] - [clock_arrival $pin ff]}]
+    set name [string map {/ _ . _ [ _ ] _ \\ {}} [[sta::sta_to_db_inst $memory] getName]]
+    set input [[$block findInst clkbuf_memory_$name] findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    puts [format "cts: %s clock %.1f ps ahead of its input registers at FF" [get_full_name $memory] $lead]
+    if {$lead >= $memory_lead || $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {[$upper getFirstOutput] eq "NULL"} continue
+    $input disconnect
+    $input connect $upper
+    incr raised
+  }
+  if {!$raised} break
+}
+
+# leaf nets to the mean of every register at SS
+align_clock_leaves ss 15.0 3
+
+# gates still more than 10 ps early get delay buffers ahead of them
+balance_clock_gates {estimate_parasitics -placement} ss 10.0 8
 detailed_placement
 
 # clock buffers that the retaps left idle go, and every cell of the tree is marked as the clock stage's

@@ -273,7 +273,8 @@ proc balance_clock_gates {parasitics scene tolerance rounds {prefix clkdelay}} {
   return $added
 }
 
-# cells that pass the clock from the clock ports down to the register and memory pins
+# cells that pass the clock from the clock ports down to the register and memory pins: every cell on the way
+# but registers and memories, so that a delay cell or gate put into a clock net is found as well
 proc clock_network_cells {} {
   set block [ord::get_db_block]
   set nets {}
@@ -288,7 +289,7 @@ proc clock_network_cells {} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {![string match BUF* $master] && ![string match INV* $master] && ![string match ICG* $master]} continue
+      if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ASYNC)} $master]} continue
       if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
       lappend cells $inst
       foreach output [$inst getITerms] {
@@ -501,6 +502,12 @@ proc raise_gate_feeds {scene tolerance rounds} {
 proc align_clock_leaves {scene tolerance rounds} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+
+  # leaves of port registers go to the mean of the block, since the port budgets count from it
+  set port_leaves {}
+  foreach pin [port_registers {eng_* walk_* inv_* bus_in_* bus_out_*}] {
+    dict set port_leaves [[sta::sta_to_db_pin $pin] getNet] 1
+  }
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -515,7 +522,12 @@ proc align_clock_leaves {scene tolerance rounds} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
       set input [[$driver getInst] findITerm A]
-      set off [expr {[lindex [statistics $times] 0] - [local_target $local {*}[lrange [[$driver getInst] getLocation] 0 1]]}]
+      if {[dict exists $port_leaves $net]} {
+        set target [lindex $local 1]
+      } else {
+        set target [local_target $local {*}[lrange [[$driver getInst] getLocation] 0 1]]
+      }
+      set off [expr {[lindex [statistics $times] 0] - $target}]
       if {$off < -$tolerance} {
         lassign [$input getAvgXY] found x y
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [iterm_pin $input]] \
