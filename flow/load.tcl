@@ -42,3 +42,44 @@ proc read_wire_rc {} {
   source [file join $platform_dir setRC.tcl]
   source [file join $project_root flow rc.tcl]
 }
+
+# The legalizer treats a region as a fence for every cell outside its group, so a repair or clock buffer that is
+# put inside the tracker region could find no site there (place stage: 691 buffers, DPL-0036). Before each
+# legalization, a cell that stands inside a region joins its group.
+proc join_region_cells {} {
+  set block [ord::get_db_block]
+  set regions {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {![llength $groups]} continue
+    foreach box [$region getBoundaries] {
+      lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+    }
+  }
+  if {![llength $regions]} {
+    return 0
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    foreach region $regions {
+      lassign $region x_min y_min x_max y_max group
+      if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  return $joined
+}
+
+rename detailed_placement tool_detailed_placement
+proc detailed_placement {args} {
+  set joined [join_region_cells]
+  if {$joined} {
+    puts "region: $joined cells inside a region joined its group"
+  }
+  tool_detailed_placement {*}$args
+}
