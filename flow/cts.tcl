@@ -209,8 +209,8 @@ foreach {memory source} $memory_sources {
 detailed_placement
 
 # the lead is counted at the memory's own clock pin: a memory whose pin comes less than memory_lead ahead of its
-# input registers' mean at FF takes its buffer's input from one level higher, for at most two rounds
-for {set round 1} {$round <= 2} {incr round} {
+# input registers' mean at FF takes its buffer's input from one level higher, for at most four rounds
+for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set raised 0
