@@ -36,15 +36,17 @@ if {$step eq "global"} {
   read_timing {estimate_parasitics -global_routing}
   report_timing_summary "global route, before repair" $timing w
 
-  # setup and hold at both corners with global-route parasitics, then only the changed nets again; a
-  # second round repairs what the legalized and rerouted cells gave back
+  # Setup and hold at both corners with global-route parasitics, then only the changed nets again; a second
+  # round repairs what the legalized and rerouted cells gave back. Detailed routing starts only from an estimated
+  # setup of +30 ps at SS, so setup is repaired to that margin.
+  set setup_margin 30
   foreach round {1 2} {
     global_route -start_incremental
 
     # Slew misses after extraction were up to 60% over their global-route estimate on long nets, so the
     # margin is wider here and the nets are repaired in both rounds.
     repair_design -slew_margin 25 -cap_margin 15
-    repair_timing -setup_margin 5 -hold_margin 10 -repair_tns 100 -verbose
+    repair_timing -setup_margin $setup_margin -hold_margin 10 -repair_tns 100 -verbose
     detailed_placement
     global_route -end_incremental -congestion_report_file [file join $report_dir 7_congestion_repair.rpt]
     estimate_parasitics -global_routing
