@@ -2,13 +2,17 @@ set probe_dir [file dirname [file normalize [info script]]]
 source [file join [file dirname [file dirname $probe_dir]] flow load.tcl]
 source [file join $project_root flow timing.tcl]
 
-# PROBE_DB names the database; PROBE_SPEF its extraction, or nothing for the global-route estimate
+# PROBE_DB names the database; PROBE_SPEF its extraction, or placement for the placement estimate, or nothing for
+# the global-route estimate
 set database $::env(PROBE_DB)
 set spef [expr {[info exists ::env(PROBE_SPEF)] ? $::env(PROBE_SPEF) : ""}]
 set output [open $::env(PROBE_OUT) w]
 read_db $database
 read_wire_rc
-if {$spef eq ""} {
+if {$spef eq "placement"} {
+  read_timing {estimate_parasitics -placement}
+  set source "placement estimate"
+} elseif {$spef eq ""} {
   if {![grt::have_routes]} {
     error "probe: $database holds no global route and no SPEF was given"
   }
