@@ -354,3 +354,21 @@ runs are told in history.rst.
      - -
      - 0 (sign-off deck and router)
      - 16,059
+   * - wire RC fitted to release 1.1's extraction (calibration.rst)
+     - release 1.1's 7_groute.odb, 8_route.odb and 8_route.spef
+     - global-route estimate, checked on the fitted database
+     - -20.45 ps (estimate; -3.52 ps with the platform's RC, -85.41 ps extracted)
+     - -
+     - +1.31 ps (estimate)
+     - -
+     - -
+     - -
+   * - run10: one clock tree, page copies, fitted RC (run10.rst)
+     - 858215c (flow), 6fb8ccd (tracker)
+     - clock tree, stopped in repair
+     - -197.90 ps (placement estimate, before repair)
+     - -34,178 ps
+     - -145.29 ps
+     - -
+     - -
+     - 16,128

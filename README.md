@@ -17,18 +17,24 @@ north band, and the two bus stages (dark green) in the west and east columns.
 
 ## Status
 
-Release 1.1 is signed off. `make signoff SIGNOFF_JOBS=8` in a clean clone of 20bd36b gave SIGNOFF PASS (28 groups
-passed) and the project's own checks after it passed 7 of 7; `signoff run signoff/pokhara_tlb.toml --release` on the
-same build, at 27ef4a2 with that run's runs/signoff.csv, gave SIGNOFF PASS with 29 groups passed, the record check
-among them (runs/release11.rst). The layout is the one signed off at 6ace6c1, whose every flow stage the run kept by
-its input hashes, with the bench's two known faults fixed (doc/design_review.rst, rows 35 and 39). The tag's tree
-differs from 20bd36b and 27ef4a2 in no input of a flow stage or of the sign-off run, only in records, docs, the pin
-traces, the open-item probe, the hand-off record's script and one test patch.
+Release 1.1 is signed off and tagged. `make signoff SIGNOFF_JOBS=8` in a clean clone of 20bd36b gave SIGNOFF PASS (28
+groups passed) and the project's own checks after it passed 7 of 7; `signoff run signoff/pokhara_tlb.toml --release`
+on the same build, at 27ef4a2 with that run's runs/signoff.csv, gave SIGNOFF PASS with 29 groups passed, the record
+check among them (runs/release11.rst). It builds from its tag.
 
-| tag | commit | state |
-|---|---|---|
-| `v1.0` | 99cbaec | not signed off: setup, port-register skew and slew missed (runs/history.rst) |
-| `v1.1` | 6d91510 | signed off: `make signoff` of 20bd36b and `--release` of 27ef4a2 passed |
+Release 1.2 is in progress on main and is not signed off. Its aim is timing margin from the causes that release 1.1's
+database shows (runs/release11_open_items.txt). In so far:
+
+- the tracker's free-entry ranking as a parallel prefix, and a copy of the miss page for each group of four entries,
+  proven equal to release 1.1's tracker (runs/tracker_copies.rst);
+- the wire RC of the placement and global-route estimates fitted to release 1.1's extraction (runs/calibration.rst);
+- the outline and macro row held at release 1.1's, and the tracker placed as one region in the north band;
+- a clock stage that builds one tree for each clock from a root cell at the port, with the gates lifted up the shared
+  trunk, and holds the tree from later repair (runs/run10.rst; its alignment does not converge yet);
+- post-route stages that route only the nets they change and judge swaps by a full hold analysis
+  (runs/eco_incremental.rst).
+
+No flow run of main has passed the clock stage, so main's `make signoff` is not expected to pass.
 
 ## Targets and results
 
@@ -62,28 +68,28 @@ the closure was reached.
 
 ## Closed and open
 
-Closed: the specification and interface (doc/), the RTL at full size, the protocol models (`make model`), the
+Closed in release 1.1: the specification and interface (doc/), the RTL at full size, the protocol models (`make model`), the
 testbench with twelve runs, coverage and mutants, both modes' constraints, the flow from synthesis to GDS with the
 ECO, swap and fix stages, the hand-off views with their read-back, and the project's own checks (scan flush, four-state
 reset check, SLVT share, floorplan, static drop set-up, memories), each seen to fail on a bad input. signoff/pending
 is empty.
 
-Open, each with its figure (the first two read at SS by scripts/probes/open_items.tcl on the released database,
-runs/release11_open_items.txt):
+Open in release 1.1, each with its figure (read at SS by scripts/probes/open_items.tcl on the released database,
+runs/release11_open_items.txt), and where release 1.2 stands on it:
 
-- the clock tree parts at the clock port: 6,607 free registers and the macros hang behind `clkbuf_regs_0_clk` and
-  9,104 gated registers behind `clkbuf_0_clk`, with no common cell after the port, and mean insertions of 429.0 ps
-  and 443.1 ps;
-- the tracker's miss page reaches its 16 entries' comparators through up to ten repeaters, seven on the worst path,
-  which add 270.6 ps; the allocation path is one cycle, met by 3.4 ps at SS (branch tracker-rank, runs/run8.rst, is
-  not merged);
-- global route estimates setup 85 ps kinder than extraction at SS (+0.08 ps after repair against -85.41 ps after
-  detailed route, runs/run6.rst and runs/release.rst), so the ECO and swap stages carry the closure;
-- the swap stage's hold floor guards only the swapped cells' own paths (doc/design_review.rst, row 37), and hold at
-  FF is +5.4 ps;
-- the ECO stage routes every net again (8,623 s in the clean-checkout run), and its route rounds look for the
-  unreachable pin in a DRT-1231 message only (row 38);
-- the whole flow takes 11.9 hours on eight threads (42,954 s, runs/run9.rst);
+- the clock tree parts at the clock port, with no common cell after the port (6,607 free registers at 429.0 ps and
+  9,104 gated at 443.1 ps). Release 1.2's one tree gave the worst path 15.3 ps of reconvergence credit on release
+  1.1's placement, but its alignment did not converge on the new placement (setup -197.9 ps before repair, runs/run10.rst);
+- the port registers, 57.8 ps from the mean arrival at SS (release 1.2's aim: 30 ps). The north band's branch of the
+  tree comes 50 to 60 ps late, and no early net lies near it (doc/design_review.rst, row 43);
+- the tracker's miss page reaches the comparators through up to ten repeaters (270.6 ps on the worst path). The page
+  copies are in release 1.2 but not yet in a routed run;
+- global route estimates setup 85 ps kinder than extraction at SS. The fitted RC closes 17 ps of that on release 1.1's
+  database; most of the rest is coupling, which no per-layer value captures (runs/calibration.rst);
+- the swap stage's hold floor (row 37) and the ECO stage's full reroute (row 38, 8,623 s): both are reworked in release
+  1.2 (runs/eco_incremental.rst), and the ECO's own routing is not yet shown to end on a routed database;
+- the flow takes 11.9 hours on eight threads (42,954 s, runs/run9.rst; release 1.2's aim: 4 hours);
+- the clock nets' slew after the tree is reshaped is neither repaired nor checked (row 47);
 - the parity check's upper bound is loose and its micro-cache model ignores evictions (row 39).
 
 ## Tools
