@@ -101,9 +101,12 @@ module tlb_tracker (
   logic [LANES-1:0]   lane_need;
   logic [LANES-1:0]   lane_claim;
   logic [1:0]         lane_order [LANES];
+  logic [LANES-1:0]   lane_order_onehot [LANES];
   logic [LANES-1:0]   lane_alloc;
   logic [3:0]         lane_match_entry [LANES];
-  logic [2:0]         free_rank [ENTRIES];
+  logic [3:0]         free_count [5][ENTRIES];
+  logic [3:0]         free_below [ENTRIES];
+  logic [LANES-1:0]   free_pick [ENTRIES];
   logic [LANES-1:0]   free_exists;
   logic [3:0]         free_entry [LANES];
   logic [ENTRIES-1:0] alloc_lane [LANES];
@@ -232,38 +235,61 @@ module tlb_tracker (
     end
   end
 
+  // saturating sum of two free counts, each a thermometer code whose bit n is set from n + 1 free entries up
+  function automatic logic [3:0] count_sum(input logic [3:0] low, input logic [3:0] high);
+    logic [3:0] sum;
+    sum[0] = low[0] | high[0];
+    sum[1] = low[1] | high[1] | (low[0] & high[0]);
+    sum[2] = low[2] | high[2] | (low[1] & high[0]) | (low[0] & high[1]);
+    sum[3] = low[3] | high[3] | (low[2] & high[0]) | (low[1] & high[1]) | (low[0] & high[2]);
+    return sum;
+  endfunction
+
   // free entries ranked lowest first, independent of the misses
+  // The counts are summed in a Kogge-Stone prefix four levels deep. A serial count stayed a chain of sixteen
+  // increments in the placed netlist, in the allocation path.
   always_comb begin
-    logic [2:0] count;
-    count = '0;
-    free_exists = '0;
-    for (int j = 0; j < LANES; j++) begin
-      free_entry[j] = '0;
-    end
     for (int i = 0; i < ENTRIES; i++) begin
-      free_rank[i] = count;
-      for (int j = 0; j < LANES; j++) begin
-        if (state_free[i] && count == 3'(j)) begin
-          free_entry[j] = 4'(i);
-          free_exists[j] = 1'b1;
+      free_count[0][i] = {3'b000, state_free[i]};
+    end
+    for (int level = 0; level < 4; level++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (i >= (1 << level)) begin
+          free_count[level + 1][i] = count_sum(free_count[level][i - (1 << level)], free_count[level][i]);
+        end else begin
+          free_count[level + 1][i] = free_count[level][i];
         end
       end
-      if (state_free[i] && count != 3'd4) begin
-        count = count + 3'd1;
+    end
+
+    free_below[0] = '0;
+    for (int i = 1; i < ENTRIES; i++) begin
+      free_below[i] = free_count[4][i - 1];
+    end
+    free_exists = free_count[4][ENTRIES - 1];
+
+    for (int i = 0; i < ENTRIES; i++) begin
+      free_pick[i] = {LANES{state_free[i]}} & {free_below[i][2:0], 1'b1} & ~free_below[i];
+    end
+
+    for (int j = 0; j < LANES; j++) begin
+      free_entry[j] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        free_entry[j] = free_entry[j] | (4'(i) & {4{free_pick[i][j]}});
       end
     end
   end
 
   // allocation, the n-th allocating lane takes the n-th free entry
   always_comb begin
-    logic [1:0] order;
-    order = '0;
+    lane_order_onehot[0] = 4'b0001;
+    for (int k = 1; k < LANES; k++) begin
+      lane_order_onehot[k] = lane_claim[k - 1] ? {lane_order_onehot[k - 1][2:0], 1'b0} : lane_order_onehot[k - 1];
+    end
     for (int k = 0; k < LANES; k++) begin
-      lane_order[k] = order;
-      lane_alloc[k] = lane_claim[k] & free_exists[order];
-      if (lane_claim[k]) begin
-        order = order + 2'd1;
-      end
+      lane_order[k][1] = lane_order_onehot[k][2] | lane_order_onehot[k][3];
+      lane_order[k][0] = lane_order_onehot[k][1] | lane_order_onehot[k][3];
+      lane_alloc[k] = lane_claim[k] & (|(lane_order_onehot[k] & free_exists));
     end
   end
 
@@ -273,9 +299,10 @@ module tlb_tracker (
       alloc_vpn[i] = '0;
       alloc_asid[i] = '0;
     end
+    // a picked entry implies free_exists, so the lane's claim stands in for lane_alloc
     for (int k = 0; k < LANES; k++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        alloc_lane[k][i] = lane_alloc[k] & state_free[i] & (free_rank[i] == {1'b0, lane_order[k]});
+        alloc_lane[k][i] = lane_claim[k] & (|(lane_order_onehot[k] & free_pick[i]));
         entry_alloc[i] = entry_alloc[i] | alloc_lane[k][i];
         alloc_vpn[i] = alloc_vpn[i] | (miss_q_vpn[k] & {32{alloc_lane[k][i]}});
         alloc_asid[i] = alloc_asid[i] | (miss_q_asid[k] & {8{alloc_lane[k][i]}});

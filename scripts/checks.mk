@@ -93,3 +93,53 @@ HANDOFF_RUN ?= full
 handoff-record:
 	HANDOFF_RUN=$(HANDOFF_RUN) tclsh scripts/handoff_record.tcl $(CHECKS_FLOW) $(TECH_BUILD) $(SIGNOFF_BUILD) $(BENCH_DIR) $(HANDOFF_SCRATCH) \
 	  $(HANDOFF_RECORD) $(HANDOFF_FINAL)
+
+# tracker against its serial-ranking version: every register and named signal proven equal
+TRACKER_EQUIV_REFERENCE := 6d91510
+TRACKER_EQUIV_BUILD := $(CHECKS_BUILD)/tracker_equiv
+tracker_equiv = timeout 1800 yosys -q -l $(1)/yosys.log -c scripts/tracker_equiv.tcl
+tracker_reference = git show $(TRACKER_EQUIV_REFERENCE):rtl/tlb_tracker.sv \
+  | sed 's/^module tlb_tracker (/module tlb_tracker_reference (/' > $(1)/tlb_tracker_reference.sv
+
+.PHONY: tracker-equiv tracker-equiv-fails
+
+tracker-equiv:
+	rm -rf $(TRACKER_EQUIV_BUILD)/design
+	mkdir -p $(TRACKER_EQUIV_BUILD)/design
+	$(call tracker_reference,$(TRACKER_EQUIV_BUILD)/design)
+	cp rtl/tlb_tracker.sv $(TRACKER_EQUIV_BUILD)/design/
+	TRACKER_EQUIV_DIR=$(TRACKER_EQUIV_BUILD)/design $(call tracker_equiv,$(TRACKER_EQUIV_BUILD)/design)
+	@grep -A2 '^Found' $(TRACKER_EQUIV_BUILD)/design/status.txt
+
+# the second and third free entries change places in the allocation
+tracker-equiv-fails:
+	rm -rf $(TRACKER_EQUIV_BUILD)/swapped
+	mkdir -p $(TRACKER_EQUIV_BUILD)/swapped
+	$(call tracker_reference,$(TRACKER_EQUIV_BUILD)/swapped)
+	cp rtl/tlb_tracker.sv $(TRACKER_EQUIV_BUILD)/swapped/
+	patch -s $(TRACKER_EQUIV_BUILD)/swapped/tlb_tracker.sv tests/cases/tracker_rank_swapped.patch
+	if TRACKER_EQUIV_DIR=$(TRACKER_EQUIV_BUILD)/swapped $(call tracker_equiv,$(TRACKER_EQUIV_BUILD)/swapped) \
+	  > $(TRACKER_EQUIV_BUILD)/swapped.log 2>&1; then \
+	  echo "tracker-equiv-fails: the check passed a tracker with two ranks swapped"; exit 1; fi
+	if ! grep -q 'are unproven' $(TRACKER_EQUIV_BUILD)/swapped/status.txt; then \
+	  tail -20 $(TRACKER_EQUIV_BUILD)/swapped.log; \
+	  echo "tracker-equiv-fails: the check failed, but not on an unproven signal"; exit 1; fi
+	@grep -A2 '^Found' $(TRACKER_EQUIV_BUILD)/swapped/status.txt
+	@grep -o 'Unproven \$$equiv [^ ]*: [^ ]*' $(TRACKER_EQUIV_BUILD)/swapped/status.txt | awk '{print $$4}' \
+	  | sed 's/_gold$$//; s/\[[0-9]*\]$$//' | sort -u | tr '\n' ' '; echo
+	@echo "tracker-equiv-fails: the check failed on the swapped ranks as it should"
+
+# longest paths of the tracker in the flow's generic mapping; TRACKER_DEPTH_COMMIT takes the tracker of a commit
+TRACKER_DEPTH_BUILD := $(CHECKS_BUILD)/tracker_depth
+TRACKER_DEPTH_COMMIT ?=
+
+.PHONY: tracker-depth
+tracker-depth:
+	rm -rf $(TRACKER_DEPTH_BUILD)
+	mkdir -p $(TRACKER_DEPTH_BUILD)
+	if [ -n "$(TRACKER_DEPTH_COMMIT)" ]; then git show $(TRACKER_DEPTH_COMMIT):rtl/tlb_tracker.sv; else cat rtl/tlb_tracker.sv; fi \
+	  > $(TRACKER_DEPTH_BUILD)/tlb_tracker.sv
+	TRACKER_DEPTH_DIR=$(TRACKER_DEPTH_BUILD) TRACKER_DEPTH_RTL=$(TRACKER_DEPTH_BUILD)/tlb_tracker.sv \
+	  yosys -q -l $(TRACKER_DEPTH_BUILD)/yosys.log -c scripts/tracker_depth.tcl
+	@for cone in all rank alloc claim; do \
+	  printf 'tracker-depth: %-6s %s\n' $$cone "$$(grep -o 'length=[0-9]*' $(TRACKER_DEPTH_BUILD)/$$cone.txt)"; done
