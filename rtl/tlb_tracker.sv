@@ -58,6 +58,8 @@ module tlb_tracker (
 
   localparam int ENTRIES = 16;
   localparam int LANES = 4;
+  localparam int GROUPS = 4;
+  localparam int GROUP_ENTRIES = ENTRIES / GROUPS;
 
   localparam logic [2:0] FREE = 3'd0;
   localparam logic [2:0] PENDING = 3'd1;
@@ -91,8 +93,8 @@ module tlb_tracker (
   logic [3:0]  hit_q_valid;
   logic [2:0]  miss_q_port [LANES];
   logic [3:0]  miss_q_slot [LANES];
-  logic [31:0] miss_q_vpn [LANES];
-  logic [7:0]  miss_q_asid [LANES];
+  logic [LANES-1:0][31:0] group_vpn [GROUPS];
+  logic [LANES-1:0][7:0]  group_asid [GROUPS];
 
   // compare (P7)
   logic [ENTRIES-1:0] lane_match [LANES];
@@ -199,17 +201,37 @@ module tlb_tracker (
       end
       if (miss_valid[k]) begin
         miss_q_slot[k] <= miss_slot[4*k +: 4];
-        miss_q_vpn[k] <= miss_vpn[32*k +: 32];
-        miss_q_asid[k] <= miss_asid[8*k +: 8];
       end
     end
   end
 
-  // page compare
+  // Each group of four entries compares and allocates from its own copy of the miss page, so that a page bit
+  // drives eight loads in one group instead of 32 spread over the tracker. Four groups cost 480 flops more than
+  // one register, and eight would cost 640 more again for four loads fewer. The keep attribute stops synthesis
+  // from merging the equal copies back into one register.
+  for (genvar g = 0; g < GROUPS; g++) begin : miss_page_group
+    (* keep *) logic [LANES-1:0][31:0] vpn_q;
+    (* keep *) logic [LANES-1:0][7:0]  asid_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < LANES; k++) begin
+        if (miss_valid[k]) begin
+          vpn_q[k] <= miss_vpn[32*k +: 32];
+          asid_q[k] <= miss_asid[8*k +: 8];
+        end
+      end
+    end
+
+    assign group_vpn[g] = vpn_q;
+    assign group_asid[g] = asid_q;
+  end
+
+  // page compare, each entry against its group's copy
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        lane_match[k][i] = ~state_free[i] & (entry_vpn[i] == miss_q_vpn[k]) & (entry_asid[i] == miss_q_asid[k]);
+        lane_match[k][i] = ~state_free[i] & (entry_vpn[i] == group_vpn[i / GROUP_ENTRIES][k]) & (entry_asid[i] == group_asid[i / GROUP_ENTRIES][k]);
       end
       lane_merge[k] = miss_q_valid[k] & |(lane_match[k] & (state_pending | state_walking));
       lane_late[k] = miss_q_valid[k] & |(lane_match[k] & state_late);
@@ -304,8 +326,8 @@ module tlb_tracker (
       for (int i = 0; i < ENTRIES; i++) begin
         alloc_lane[k][i] = lane_claim[k] & (|(lane_order_onehot[k] & free_pick[i]));
         entry_alloc[i] = entry_alloc[i] | alloc_lane[k][i];
-        alloc_vpn[i] = alloc_vpn[i] | (miss_q_vpn[k] & {32{alloc_lane[k][i]}});
-        alloc_asid[i] = alloc_asid[i] | (miss_q_asid[k] & {8{alloc_lane[k][i]}});
+        alloc_vpn[i] = alloc_vpn[i] | (group_vpn[i / GROUP_ENTRIES][k] & {32{alloc_lane[k][i]}});
+        alloc_asid[i] = alloc_asid[i] | (group_asid[i / GROUP_ENTRIES][k] & {8{alloc_lane[k][i]}});
       end
     end
   end

@@ -94,14 +94,15 @@ handoff-record:
 	HANDOFF_RUN=$(HANDOFF_RUN) tclsh scripts/handoff_record.tcl $(CHECKS_FLOW) $(TECH_BUILD) $(SIGNOFF_BUILD) $(BENCH_DIR) $(HANDOFF_SCRATCH) \
 	  $(HANDOFF_RECORD) $(HANDOFF_FINAL)
 
-# tracker against its serial-ranking version: every register and named signal proven equal
+# tracker against the released one: every register, named signal and output proven equal, and every group
+# copy of the miss page proven equal to the released miss page register
 TRACKER_EQUIV_REFERENCE := 6d91510
 TRACKER_EQUIV_BUILD := $(CHECKS_BUILD)/tracker_equiv
 tracker_equiv = timeout 1800 yosys -q -l $(1)/yosys.log -c scripts/tracker_equiv.tcl
 tracker_reference = git show $(TRACKER_EQUIV_REFERENCE):rtl/tlb_tracker.sv \
   | sed 's/^module tlb_tracker (/module tlb_tracker_reference (/' > $(1)/tlb_tracker_reference.sv
 
-.PHONY: tracker-equiv tracker-equiv-fails
+.PHONY: tracker-equiv tracker-equiv-fails tracker-equiv-fails-copy
 
 tracker-equiv:
 	rm -rf $(TRACKER_EQUIV_BUILD)/design
@@ -110,24 +111,38 @@ tracker-equiv:
 	cp rtl/tlb_tracker.sv $(TRACKER_EQUIV_BUILD)/design/
 	TRACKER_EQUIV_DIR=$(TRACKER_EQUIV_BUILD)/design $(call tracker_equiv,$(TRACKER_EQUIV_BUILD)/design)
 	@grep -A2 '^Found' $(TRACKER_EQUIV_BUILD)/design/status.txt
+	@echo "  Of those cells $$(grep -o '^[0-9]*' $(TRACKER_EQUIV_BUILD)/design/copies.txt) pair a group copy of the miss page with the released register."
+
+# The tracker with one patch applied must fail the proof on an unproven signal, and the patched signal
+# (the fourth argument) must be among the unproven ones.
+define tracker_equiv_fails
+	rm -rf $(TRACKER_EQUIV_BUILD)/$(1)
+	mkdir -p $(TRACKER_EQUIV_BUILD)/$(1)
+	$(call tracker_reference,$(TRACKER_EQUIV_BUILD)/$(1))
+	cp rtl/tlb_tracker.sv $(TRACKER_EQUIV_BUILD)/$(1)/
+	patch -s $(TRACKER_EQUIV_BUILD)/$(1)/tlb_tracker.sv tests/cases/$(2)
+	if TRACKER_EQUIV_DIR=$(TRACKER_EQUIV_BUILD)/$(1) $(call tracker_equiv,$(TRACKER_EQUIV_BUILD)/$(1)) \
+	  > $(TRACKER_EQUIV_BUILD)/$(1).log 2>&1; then \
+	  echo "$@: the check passed a tracker with $(3)"; exit 1; fi
+	if ! grep -q 'are unproven' $(TRACKER_EQUIV_BUILD)/$(1)/status.txt; then \
+	  tail -20 $(TRACKER_EQUIV_BUILD)/$(1).log; \
+	  echo "$@: the check failed, but not on an unproven signal"; exit 1; fi
+	grep -o 'Unproven \$$equiv [^ ]*: [^ ]*' $(TRACKER_EQUIV_BUILD)/$(1)/status.txt | awk '{print $$4}' \
+	  | sed 's/_gold$$//; s/\[[0-9]*\]$$//' | sort -u > $(TRACKER_EQUIV_BUILD)/$(1)/unproven.txt
+	if ! grep -qxF '$(4)' $(TRACKER_EQUIV_BUILD)/$(1)/unproven.txt; then \
+	  echo "$@: $(4) is not among the unproven signals"; exit 1; fi
+	@grep -A2 '^Found' $(TRACKER_EQUIV_BUILD)/$(1)/status.txt
+	@tr '\n' ' ' < $(TRACKER_EQUIV_BUILD)/$(1)/unproven.txt; echo
+	@echo "$@: the check failed on the tracker with $(3) as it should"
+endef
 
 # the second and third free entries change places in the allocation
 tracker-equiv-fails:
-	rm -rf $(TRACKER_EQUIV_BUILD)/swapped
-	mkdir -p $(TRACKER_EQUIV_BUILD)/swapped
-	$(call tracker_reference,$(TRACKER_EQUIV_BUILD)/swapped)
-	cp rtl/tlb_tracker.sv $(TRACKER_EQUIV_BUILD)/swapped/
-	patch -s $(TRACKER_EQUIV_BUILD)/swapped/tlb_tracker.sv tests/cases/tracker_rank_swapped.patch
-	if TRACKER_EQUIV_DIR=$(TRACKER_EQUIV_BUILD)/swapped $(call tracker_equiv,$(TRACKER_EQUIV_BUILD)/swapped) \
-	  > $(TRACKER_EQUIV_BUILD)/swapped.log 2>&1; then \
-	  echo "tracker-equiv-fails: the check passed a tracker with two ranks swapped"; exit 1; fi
-	if ! grep -q 'are unproven' $(TRACKER_EQUIV_BUILD)/swapped/status.txt; then \
-	  tail -20 $(TRACKER_EQUIV_BUILD)/swapped.log; \
-	  echo "tracker-equiv-fails: the check failed, but not on an unproven signal"; exit 1; fi
-	@grep -A2 '^Found' $(TRACKER_EQUIV_BUILD)/swapped/status.txt
-	@grep -o 'Unproven \$$equiv [^ ]*: [^ ]*' $(TRACKER_EQUIV_BUILD)/swapped/status.txt | awk '{print $$4}' \
-	  | sed 's/_gold$$//; s/\[[0-9]*\]$$//' | sort -u | tr '\n' ' '; echo
-	@echo "tracker-equiv-fails: the check failed on the swapped ranks as it should"
+	$(call tracker_equiv_fails,swapped,tracker_rank_swapped.patch,two ranks swapped,\free_entry)
+
+# the page copy of entries 8 to 11 takes each lane from its neighbour (lanes 0 and 1, and 2 and 3, swapped)
+tracker-equiv-fails-copy:
+	$(call tracker_equiv_fails,copy,tracker_copy_wrong_lane.patch,a copy loading the wrong lane,\miss_page_group[2].vpn_q)
 
 # longest paths of the tracker in the flow's generic mapping; TRACKER_DEPTH_COMMIT takes the tracker of a commit
 TRACKER_DEPTH_BUILD := $(CHECKS_BUILD)/tracker_depth

@@ -8,12 +8,34 @@ read_slang -D SYNTHESIS --ignore-assertions --top tlb_tracker_reference --top tl
   $work/tlb_tracker_reference.sv $work/tlb_tracker.sv
 yosys proc
 memory_map
+opt -fast
+
+# The reference holds the miss page in one register, the design in one copy for each group of entries. The
+# reference register also gets each copy's name, so that equiv_make pairs every copy with it.
+set reference_vpn {\miss_q_vpn[3],\miss_q_vpn[2],\miss_q_vpn[1],\miss_q_vpn[0]}
+set reference_asid {\miss_q_asid[3],\miss_q_asid[2],\miss_q_asid[1],\miss_q_asid[0]}
+yosys cd tlb_tracker_reference
+foreach group {0 1 2 3} {
+  add -wire "\\miss_page_group\[$group\].vpn_q" 128
+  connect -set "\\miss_page_group\[$group\].vpn_q" $reference_vpn
+  add -wire "\\miss_page_group\[$group\].asid_q" 32
+  connect -set "\\miss_page_group\[$group\].asid_q" $reference_asid
+}
+yosys cd
 
 # every register and named signal is matched by name and proven from the matched signals of its input cone
 # equiv_induct is left out, since it has no model of the ICG cell
 equiv_make tlb_tracker_reference tlb_tracker tracker_equiv
 hierarchy -top tracker_equiv
-equiv_struct
-equiv_simple
+
+# every copy is paired, and the logic reads it only through its $equiv cells
+select -assert-count 8 w:miss_page_group*_gate
+select -assert-none w:miss_page_group*_gate %co2 t:* %i t:\$equiv %d
+tee -q -o $work/copies.txt select -count w:miss_page_group*_gate %co1 t:\$equiv %i
+
+# Each cone is cut at the nodes that both sides share and leaves them free, so a point proven on the short cones
+# also holds on the full ones. The full cones took more than 17 minutes on one page compare without an answer.
+# equiv_struct is left out, since after opt it merges equal registers and drops their $equiv cells.
+equiv_simple -short
 tee -o $work/status.txt equiv_status
 equiv_status -assert
