@@ -95,14 +95,15 @@ handoff-record:
 	  $(HANDOFF_RECORD) $(HANDOFF_FINAL)
 
 # tracker against the released one: every register, named signal and output proven equal, and every group
-# copy of the miss page proven equal to the released miss page register
+# copy of the miss page proven equal to the released miss page register and clocked like it
 TRACKER_EQUIV_REFERENCE := 6d91510
 TRACKER_EQUIV_BUILD := $(CHECKS_BUILD)/tracker_equiv
 tracker_equiv = timeout 1800 yosys -q -l $(1)/yosys.log -c scripts/tracker_equiv.tcl
 tracker_reference = git show $(TRACKER_EQUIV_REFERENCE):rtl/tlb_tracker.sv \
   | sed 's/^module tlb_tracker (/module tlb_tracker_reference (/' > $(1)/tlb_tracker_reference.sv
 
-.PHONY: tracker-equiv tracker-equiv-fails tracker-equiv-fails-copy
+.PHONY: tracker-equiv tracker-equiv-fails tracker-equiv-fails-copy tracker-equiv-fails-enable \
+  tracker-equiv-fails-clock tracker-equiv-fails-edge tracker-equiv-fails-reset tracker-equiv-fails-init
 
 tracker-equiv:
 	rm -rf $(TRACKER_EQUIV_BUILD)/design
@@ -113,9 +114,8 @@ tracker-equiv:
 	@grep -A2 '^Found' $(TRACKER_EQUIV_BUILD)/design/status.txt
 	@echo "  Of those cells $$(grep -o '^[0-9]*' $(TRACKER_EQUIV_BUILD)/design/copies.txt) pair a group copy of the miss page with the released register."
 
-# The tracker with one patch applied must fail the proof on an unproven signal, and the patched signal
-# (the fourth argument) must be among the unproven ones.
-define tracker_equiv_fails
+# the tracker with one patch applied (second argument), which the check must not pass
+define tracker_equiv_patched
 	rm -rf $(TRACKER_EQUIV_BUILD)/$(1)
 	mkdir -p $(TRACKER_EQUIV_BUILD)/$(1)
 	$(call tracker_reference,$(TRACKER_EQUIV_BUILD)/$(1))
@@ -124,6 +124,12 @@ define tracker_equiv_fails
 	if TRACKER_EQUIV_DIR=$(TRACKER_EQUIV_BUILD)/$(1) $(call tracker_equiv,$(TRACKER_EQUIV_BUILD)/$(1)) \
 	  > $(TRACKER_EQUIV_BUILD)/$(1).log 2>&1; then \
 	  echo "$@: the check passed a tracker with $(3)"; exit 1; fi
+endef
+
+# The proof must fail on an unproven signal, and the patched signal (the fourth argument) must be among the
+# unproven ones.
+define tracker_equiv_fails
+	$(call tracker_equiv_patched,$(1),$(2),$(3))
 	if ! grep -q 'are unproven' $(TRACKER_EQUIV_BUILD)/$(1)/status.txt; then \
 	  tail -20 $(TRACKER_EQUIV_BUILD)/$(1).log; \
 	  echo "$@: the check failed, but not on an unproven signal"; exit 1; fi
@@ -136,6 +142,17 @@ define tracker_equiv_fails
 	@echo "$@: the check failed on the tracker with $(3) as it should"
 endef
 
+# The check must stop ahead of the proof on the page register problem (fourth argument), and name the patched
+# copy (fifth argument).
+define tracker_equiv_fails_register
+	$(call tracker_equiv_patched,$(1),$(2),$(3))
+	if ! grep -F 'tracker-equiv: page register $(4): ' $(TRACKER_EQUIV_BUILD)/$(1).log | grep -qF '$(5)'; then \
+	  tail -20 $(TRACKER_EQUIV_BUILD)/$(1).log; \
+	  echo "$@: the check failed, but not with $(5) $(4)"; exit 1; fi
+	@grep -o 'tracker-equiv: page register .*' $(TRACKER_EQUIV_BUILD)/$(1).log
+	@echo "$@: the check failed on the tracker with $(3) as it should"
+endef
+
 # the second and third free entries change places in the allocation
 tracker-equiv-fails:
 	$(call tracker_equiv_fails,swapped,tracker_rank_swapped.patch,two ranks swapped,\free_entry)
@@ -143,6 +160,26 @@ tracker-equiv-fails:
 # the page copy of entries 8 to 11 takes each lane from its neighbour (lanes 0 and 1, and 2 and 3, swapped)
 tracker-equiv-fails-copy:
 	$(call tracker_equiv_fails,copy,tracker_copy_wrong_lane.patch,a copy loading the wrong lane,\miss_page_group[2].vpn_q)
+
+# the page copy of entries 12 to 15 loads each lane on its neighbour's miss
+tracker-equiv-fails-enable:
+	$(call tracker_equiv_fails,enable,tracker_copy_wrong_enable.patch,a copy loading on the wrong enable,\miss_page_group[3].vpn_q)
+
+# the page copy of entries 8 to 11 is clocked by entry 8's gated clock
+tracker-equiv-fails-clock:
+	$(call tracker_equiv_fails_register,clock,tracker_copy_gated_clock.patch,a copy on a gated clock,not clocked by clk,tlb_tracker/miss_page_group[2].vpn_q)
+
+# the page copy of entries 4 to 7 loads on the falling edge
+tracker-equiv-fails-edge:
+	$(call tracker_equiv_fails_register,edge,tracker_copy_falling_edge.patch,a copy on the falling edge,not on the rising edge,tlb_tracker/miss_page_group[1].vpn_q)
+
+# every page copy is reset asynchronously
+tracker-equiv-fails-reset:
+	$(call tracker_equiv_fails_register,reset,tracker_copy_async_reset.patch,copies under reset,not a plain flop,tlb_tracker/miss_page_group[0].vpn_q)
+
+# every address-space ID copy starts at zero
+tracker-equiv-fails-init:
+	$(call tracker_equiv_fails_register,init,tracker_copy_initial_value.patch,copies with an initial value,with an initial value,tlb_tracker/miss_page_group[0].asid_q)
 
 # longest paths of the tracker in the flow's generic mapping; TRACKER_DEPTH_COMMIT takes the tracker of a commit
 TRACKER_DEPTH_BUILD := $(CHECKS_BUILD)/tracker_depth

@@ -10,6 +10,48 @@ yosys proc
 memory_map
 opt -fast
 
+# cells or wires of a selection
+proc selected {args} {
+  set listing $::work/selected.txt
+  tee -q -o $listing select -list {*}$args
+  set file [open $listing]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  return [lsearch -all -inline -not $names {}]
+}
+
+# The proof below steps each register through its D input and ignores its clock. So every cell that drives a
+# page register, copy or reference, must be a plain flop on the rising edge of clk, without reset or initial
+# value. Its enable is folded into D, so that the proof covers it. Aliases are followed, so that a copy written
+# through another name is checked too.
+foreach {module registers} {
+  tlb_tracker_reference {w:miss_q_vpn* w:miss_q_asid*}
+  tlb_tracker {w:miss_page_group*.vpn_q w:miss_page_group*.asid_q}
+} {
+  yosys cd $module
+  select -set page_wires {*}$registers
+  select -set page_flops @page_wires %a %ci1:+\[Q\] c:* %i
+  dffunmap @page_flops
+
+  foreach {problem rule} {
+    "not a plain flop" {t:\$dff %d}
+    "not on the rising edge" {r:CLK_POLARITY=0 %i}
+    "not clocked by clk" {w:clk %co1:+\[CLK\] %d}
+  } {
+    set wrong [selected @page_flops {*}$rule %co1:+\[Q\] w:* %i]
+    if {[llength $wrong] > 0} {
+      error "tracker-equiv: page register $problem: [join $wrong {, }]"
+    }
+  }
+
+  set wrong [selected @page_wires %a a:init %i]
+  if {[llength $wrong] > 0} {
+    error "tracker-equiv: page register with an initial value: [join $wrong {, }]"
+  }
+
+  yosys cd
+}
+
 # The reference holds the miss page in one register, the design in one copy for each group of entries. The
 # reference register also gets each copy's name, so that equiv_make pairs every copy with it.
 set reference_vpn {\miss_q_vpn[3],\miss_q_vpn[2],\miss_q_vpn[1],\miss_q_vpn[0]}
