@@ -683,4 +683,12 @@ module tlb_tracker (
   one_turn_result: assert property (@(posedge clk) disable iff (reset) !((|lane_turn_hit) && (|lane_turn)));
   reserved_port_busy: assert property (@(posedge clk) disable iff (reset) !reserve_valid || !turn_idle);
 
+  // The page copies are not reset. Each must equal group 0's copy whenever its lane's miss is valid, since only
+  // then is it read.
+  for (genvar g = 1; g < GROUPS; g++) begin : copy_check
+    for (genvar k = 0; k < LANES; k++) begin : lane
+      copy_equal: assert property (@(posedge clk) disable iff (reset) !miss_q_valid[k] || ((group_vpn[g][k] == group_vpn[0][k]) && (group_asid[g][k] == group_asid[0][k])));
+    end
+  end
+
 endmodule

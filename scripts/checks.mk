@@ -103,7 +103,8 @@ tracker_reference = git show $(TRACKER_EQUIV_REFERENCE):rtl/tlb_tracker.sv \
   | sed 's/^module tlb_tracker (/module tlb_tracker_reference (/' > $(1)/tlb_tracker_reference.sv
 
 .PHONY: tracker-equiv tracker-equiv-fails tracker-equiv-fails-copy tracker-equiv-fails-enable \
-  tracker-equiv-fails-clock tracker-equiv-fails-edge tracker-equiv-fails-reset tracker-equiv-fails-init
+  tracker-equiv-fails-clock tracker-equiv-fails-edge tracker-equiv-fails-reset tracker-equiv-fails-init \
+  tracker-assert-fails
 
 tracker-equiv:
 	rm -rf $(TRACKER_EQUIV_BUILD)/design
@@ -180,6 +181,30 @@ tracker-equiv-fails-reset:
 # every address-space ID copy starts at zero
 tracker-equiv-fails-init:
 	$(call tracker_equiv_fails_register,init,tracker_copy_initial_value.patch,copies with an initial value,with an initial value,tlb_tracker/miss_page_group[0].asid_q)
+
+# The page copy assertion must stop the bench on the tracker of tracker_copy_wrong_enable.patch. The bench is
+# built with its own compile command from a patched copy of the RTL, and one short run is made.
+TRACKER_ASSERT_BUILD := $(CHECKS_BUILD)/tracker_assert
+TRACKER_ASSERT_RTL := $(patsubst rtl/%,$(TRACKER_ASSERT_BUILD)/rtl/%,$(BENCH_RTL))
+TRACKER_ASSERT_RUN := latency
+
+tracker-assert-fails: $(BENCH_RAM)
+	rm -rf $(TRACKER_ASSERT_BUILD)
+	mkdir -p $(TRACKER_ASSERT_BUILD)/rtl
+	cp $(BENCH_RTL) $(TRACKER_ASSERT_BUILD)/rtl/
+	patch -s $(TRACKER_ASSERT_BUILD)/rtl/tlb_tracker.sv tests/cases/tracker_copy_wrong_enable.patch
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module pokhara_tlb_tb \
+	  -Mdir $(TRACKER_ASSERT_BUILD)/obj $(BENCH_RAM) $(BENCH_CELLS) $(TRACKER_ASSERT_RTL) $(BENCH_TB) \
+	  > $(TRACKER_ASSERT_BUILD)/build.log 2>&1 || { tail -40 $(TRACKER_ASSERT_BUILD)/build.log; exit 1; }
+	if $(TRACKER_ASSERT_BUILD)/obj/Vpokhara_tlb_tb $(bench_args_$(TRACKER_ASSERT_RUN)) +period_ns=1.25 \
+	  > $(TRACKER_ASSERT_BUILD)/$(TRACKER_ASSERT_RUN).log 2>&1; then \
+	  echo "$@: the bench run passed a tracker with a copy loading on the wrong enable"; exit 1; fi
+	if ! grep -q 'Assertion failed in .*u_tracker\.copy_check\[3\]\.lane\[[0-3]\]\.copy_equal' \
+	  $(TRACKER_ASSERT_BUILD)/$(TRACKER_ASSERT_RUN).log; then \
+	  tail -20 $(TRACKER_ASSERT_BUILD)/$(TRACKER_ASSERT_RUN).log; \
+	  echo "$@: the bench run failed, but not on the page copy assertion of group 3"; exit 1; fi
+	@grep -m1 'Assertion failed' $(TRACKER_ASSERT_BUILD)/$(TRACKER_ASSERT_RUN).log
+	@echo "$@: the bench run failed on the tracker with a copy loading on the wrong enable as it should"
 
 # longest paths of the tracker in the flow's generic mapping; TRACKER_DEPTH_COMMIT takes the tracker of a commit
 TRACKER_DEPTH_BUILD := $(CHECKS_BUILD)/tracker_depth
