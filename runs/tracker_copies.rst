@@ -108,6 +108,15 @@ equiv_simple gave no answer for more than 17 minutes on one page compare (full c
 (short cones). equiv_struct is no longer run, since after opt it merges equal registers and drops their $equiv
 cells.
 
+equiv_simple steps each register from its D input and takes no account of its clock. A copy of group 2 clocked by
+entry 8's gated clock, and one of group 1 loaded on the falling edge, were both proven 3,921 of 3,921 by the script
+of 6fb8ccd. The script therefore checks the page registers before the proof. Every cell that drives a copy in the
+design, or the miss page register in the reference, must be a plain flop ($dff) on the rising edge of the ``clk``
+port, and neither the register nor any alias of it may carry an initial value. Aliases are followed, so a copy
+written through another name is checked too. dffunmap first folds each enable and synchronous reset into the D
+input, where the proof covers it, so an asynchronous reset or load is what remains to fail the check. Both sides
+must pass, so a copy and the register it is paired with share clock, edge, enable and reset behaviour.
+
 .. list-table::
    :header-rows: 1
 
@@ -120,21 +129,50 @@ cells.
      - 3,921 (640 copies)
      - 3,921
      - 0
-     - 64 s
+     - 48 s
    * - ``tracker-equiv-fails``, tracker_rank_swapped.patch
      - 3,921
      - 3,868
      - 53 (``free_entry``, ``alloc_lane``)
-     - 52 s
+     - 47 s
    * - ``tracker-equiv-fails-copy``, tracker_copy_wrong_lane.patch
      - 3,921
      - 3,793
      - 128 (``miss_page_group[2].vpn_q``)
-     - 48 s
+     - 57 s
+   * - ``tracker-equiv-fails-enable``, tracker_copy_wrong_enable.patch
+     - 3,921
+     - 3,761
+     - 160 (``miss_page_group[3].vpn_q``, ``asid_q``)
+     - 57 s
 
-In tracker_copy_wrong_lane.patch the copy of entries 8 to 11 takes each lane's page from its neighbour. The failing
-targets require an unproven point, and the copy target also requires the patched copy among the unproven signals.
-The ranking commit alone proved 3,441 of 3,441 points with the branch's original script.
+In tracker_copy_wrong_lane.patch the copy of entries 8 to 11 takes each lane's page from its neighbour, and in
+tracker_copy_wrong_enable.patch the copy of entries 12 to 15 loads each lane on its neighbour's miss. These failing
+targets require an unproven point and the patched copy among the unproven signals. The times are those of the
+runs with the page register check, made on CPUs shared with a bench compile. The ranking commit alone proved
+3,441 of 3,441 points with the branch's original script.
+
+The page register check is seen to fail on four more patches. Each target requires the check to stop with the
+named problem and the patched copy among the wires it lists. Each stops within 3 s, before the proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target, patch
+     - change
+     - the check stops with
+   * - ``tracker-equiv-fails-clock``, tracker_copy_gated_clock.patch
+     - group 2's copy clocked by ``entry_clk[8]``
+     - not clocked by clk: ``miss_page_group[2].asid_q``, ``miss_page_group[2].vpn_q``
+   * - ``tracker-equiv-fails-edge``, tracker_copy_falling_edge.patch
+     - group 1's copy on ``negedge clk``
+     - not on the rising edge: ``miss_page_group[1].asid_q``, ``miss_page_group[1].vpn_q``
+   * - ``tracker-equiv-fails-reset``, tracker_copy_async_reset.patch
+     - every copy reset asynchronously
+     - not a plain flop: all eight copy wires
+   * - ``tracker-equiv-fails-init``, tracker_copy_initial_value.patch
+     - every address-space ID copy initialized to zero
+     - with an initial value: the four ``asid_q`` wires
 
 Depth
 -----
@@ -165,9 +203,28 @@ The ranking cone selects ``free_pick``, which 6d91510 does not have. The copies 
 Testbench
 ---------
 
-``make bench`` on the branch (tb/ unchanged) passed all twelve runs. Each log ends in BENCH PASS, with no BENCH FAIL
-and no error. The figures equal those of release 1.1's sign-off bench: micro hit 3 cycles, shared hit 7 cycles,
-8.000 micro and 4.000 shared lookups a cycle, 3.244 on random pages.
+The tracker asserts that a lane's copies agree whenever they can be read. Assertion ``copy_equal`` in
+``copy_check[g].lane[k]`` (g = 1 to 3, k = 0 to 3) requires group g's copy of lane k, page and address-space ID, to
+equal group 0's in every cycle in which ``miss_q_valid[k]`` is set. Like the tracker's other assertions it is
+disabled under reset, runs in every bench run, and is left out of synthesis and of the proof by
+``--ignore-assertions``. It covers the argument that an unreset copy is read only after a load, which the proof
+assumes. A copy that loads on every cycle, without its enable, still passes it, because such a copy holds the
+right page in each cycle that reads it. The proof finds that case.
+
+``make bench`` with the assertion (tb/ unchanged, a fresh build of 1,822 s on two shared CPUs) passed all twelve
+runs in 34 s. Each log holds BENCH PASS, with no BENCH FAIL, assertion or error. The figures equal those of release
+1.1's sign-off bench: micro hit 3 cycles, shared hit 7 cycles, 8.000 micro and 4.000 shared lookups a cycle, 3.244
+on random pages.
+
+``make tracker-assert-fails`` builds the bench with its own compile command on a copy of the RTL to which
+tracker_copy_wrong_enable.patch is applied, and makes one ``+test=latency`` run. The run must fail on
+``copy_check[3]``, and it did:
+
+.. code-block:: none
+
+   [662000] %Error: tlb_tracker.sv:690: Assertion failed in pokhara_tlb_tb.dut.u_tracker.copy_check[3].lane[0].copy_equal: 'assert' failed.
+
+The run stopped 662 ns after its start. The target took 1,826 s, nearly all of it the bench build.
 
 Mutants
 -------
@@ -204,5 +261,20 @@ covered by the sign-off equivalence check of a full run, which was not made.
 
 The proof steps from matched registers, so it assumes that the released register and its copies start equal. None
 of them is reset, as in release 1.1. A copy is read only where ``miss_q_valid[k]`` qualifies it, and that flag is
-reset and implies a load in the cycle before. The gate simulations from random starts, which would show this on the
-netlists, belong to the full sign-off run and were not made.
+reset and implies a load in the cycle before. The assertion ``copy_equal`` checks this in the RTL bench runs only.
+The gate simulations from random starts, which would show it on the netlists, belong to the full sign-off run and
+were not made.
+
+The page register check compares only the page registers. Every other register is paired with the reference's by
+name, and its clock and edge are not compared. The branch's only new or changed clocked process is that of the
+copies (its diff against 6d91510), but a later change of another register's clock would not be seen. A copy of
+group 1 with a synchronous reset, tried once outside the targets, left 160 points unproven, which shows the folded
+reset covered by the proof. No target keeps that case.
+
+The bench from a random start is not clean, on assertions that release 1.1 already had. ``+test=resets`` with
+``+verilator+rand+reset+2`` passed with seed 7 (the seed of the trace runs) and 3, and stopped at the first edge
+with seeds 1, 2, 4 and 5, on ``one_fill``, ``turn_port_not_recorded`` and ``filling_has_response``. Those
+assertions are disabled under reset only, and the synchronized reset is not yet asserted at that edge. The bank's
+assertions wait for a first reset, and the tracker's do not. ``copy_equal`` is guarded the same way as the tracker's
+others, so it can fire there too. Whether iverilog evaluates the assertion in ``make xcheck`` (which passed) was not
+checked.
