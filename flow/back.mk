@@ -42,7 +42,7 @@ $(FLOW_BUILD)/9_eco.odb: $(call flow_inputs,$(FLOW_BUILD)/9_eco_placed.odb flow/
 	echo "9_eco $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/logs/times.txt
 
 # threshold-voltage swaps in place on the routed block: no cell moves and no wire changes
-$(FLOW_BUILD)/9_swap.odb: $(call flow_inputs,$(FLOW_BUILD)/9_eco.odb flow/swap.tcl $(FLOW_BACK_COMMON))
+$(FLOW_BUILD)/9_swap.odb: $(call flow_inputs,$(FLOW_BUILD)/9_eco.odb flow/swap.tcl scripts/hold_check.tcl $(FLOW_BACK_COMMON))
 	@$(call flow_run,swap,9_swap)
 
 # stronger drivers for nets over the slew limit, with only their nets routed again
