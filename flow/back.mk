@@ -12,41 +12,51 @@ $(FLOW_BUILD)/8_route.odb: export FLOW_ROUTE_STEP := detailed
 $(FLOW_BUILD)/8_route.odb: $(call flow_inputs,$(FLOW_BUILD)/7_groute.odb flow/route.tcl $(FLOW_BACK_COMMON))
 	@$(call flow_run,route,8_route)
 
-# timing repair on the extracted parasitics of the routed block, then routing again. Routing only the changed nets
-# on the reloaded database does not work with the installed detailed router: in run6's release chain its first
-# iteration routed every net again over the wires left in place (5,242,439 violations) and then stopped on
-# "checkConnectivity break, net clk". So by default every net, the clock's too, is routed again on the global
-# routes (flow/eco.tcl gives the reason for the clock). ECO_ROUTE_ROUNDS=N tries the changed nets alone first, for at most N rounds, taking up
-# the net of each pin that the router cannot reach beside the new cells.
-ECO_ROUTE_ROUNDS ?= 0
+# Timing repair on the extracted parasitics of the routed block, then only the nets that it changed are routed
+# again, on the routed block. ECO_REROUTE=fallback routes every net again from the repair step's global routes when
+# that fails, and ECO_REROUTE=always does so at once; the stage's summary (reports/9_eco.txt) and logs/times.txt name
+# the route that made the database.
+ECO_REROUTE ?= no
+ifeq ($(filter no fallback always,$(ECO_REROUTE)),)
+$(error ECO_REROUTE is '$(ECO_REROUTE)', not no, fallback or always)
+endif
+FLOW_ECO_INPUTS := flow/eco.tcl scripts/eco_route.tcl scripts/hold_check.tcl $(FLOW_BACK_COMMON)
+
+$(FLOW_BUILD)/eco_route.txt: flow-force
+	@mkdir -p $(@D)
+	@echo "ECO_REROUTE=$(ECO_REROUTE)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(FLOW_BUILD)/9_eco_placed.odb: export FLOW_ECO_STEP := repair
-$(FLOW_BUILD)/9_eco_placed.odb: $(call flow_inputs,$(FLOW_BUILD)/8_route.odb flow/eco.tcl $(FLOW_BACK_COMMON))
+$(FLOW_BUILD)/9_eco_placed.odb: $(call flow_inputs,$(FLOW_BUILD)/8_route.odb $(FLOW_ECO_INPUTS))
 	@$(call flow_run,eco,9_eco_placed)
 
-$(FLOW_BUILD)/9_eco.odb: $(call flow_inputs,$(FLOW_BUILD)/9_eco_placed.odb flow/eco.tcl $(FLOW_BACK_COMMON))
-	@mkdir -p $(FLOW_BUILD)/logs; start=$$(date +%s); rm -f $(FLOW_BUILD)/9_eco_unreachable.txt; status=skipped; \
-	for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
-	  FLOW_ECO_STEP=route $(flow_openroad) flow/eco.tcl > $(FLOW_BUILD)/logs/9_eco_route.log 2>&1; status=$$?; \
-	  cp $(FLOW_BUILD)/logs/9_eco_route.log $(FLOW_BUILD)/logs/9_eco_route_$$round.log; \
-	  if [ $$status != 4 ]; then break; fi; \
-	done; \
-	if [ $$status = 0 ]; then \
-	  echo "9_eco changed nets routed alone, round $$round"; \
-	elif FLOW_ECO_STEP=reroute $(flow_openroad) flow/eco.tcl > $(FLOW_BUILD)/logs/9_eco_reroute.log 2>&1; then \
-	  if [ $$status = skipped ]; then echo "9_eco every net routed again"; \
-	  else echo "9_eco changed nets failed to route alone (status $$status); every net routed again"; fi; \
-	else \
-	  rm -f $@; grep -E 'ERROR|Error' $(FLOW_BUILD)/logs/9_eco_reroute.log | tail -20; \
-	  echo "9_eco failed, see $(FLOW_BUILD)/logs/9_eco_route.log and 9_eco_reroute.log"; exit 1; \
+$(FLOW_BUILD)/9_eco.odb: $(call flow_inputs,$(FLOW_BUILD)/9_eco_placed.odb $(FLOW_ECO_INPUTS)) $(FLOW_BUILD)/eco_route.txt
+	@mkdir -p $(FLOW_BUILD)/logs; rm -f $@; start=$$(date +%s); status=skipped; \
+	if [ $(ECO_REROUTE) != always ]; then \
+	  FLOW_ECO_STEP=route $(flow_openroad) flow/eco.tcl > $(FLOW_BUILD)/logs/9_eco.log 2>&1; status=$$?; \
 	fi; \
-	echo "9_eco $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/logs/times.txt
+	if [ $$status = 0 ]; then \
+	  route="changed nets routed"; \
+	elif [ $(ECO_REROUTE) = no ]; then \
+	  rm -f $@; grep -E 'ERROR|Error' $(FLOW_BUILD)/logs/9_eco.log | tail -20; \
+	  echo "9_eco failed, see $(FLOW_BUILD)/logs/9_eco.log"; exit 1; \
+	else \
+	  echo "9_eco: changed nets' route $$status, ECO_REROUTE=$(ECO_REROUTE): every net routed again" \
+	    | tee -a $(FLOW_BUILD)/logs/times.txt; \
+	  FLOW_ECO_STEP=reroute $(flow_openroad) flow/eco.tcl > $(FLOW_BUILD)/logs/9_eco_reroute.log 2>&1 || \
+	    { rm -f $@; grep -E 'ERROR|Error' $(FLOW_BUILD)/logs/9_eco_reroute.log | tail -20; \
+	      echo "9_eco failed, see $(FLOW_BUILD)/logs/9_eco_reroute.log"; exit 1; }; \
+	  route="every net routed"; \
+	fi; \
+	echo "9_eco $$(( $$(date +%s) - start )) s, $$route" >> $(FLOW_BUILD)/logs/times.txt
 
 # threshold-voltage swaps in place on the routed block: no cell moves and no wire changes
 $(FLOW_BUILD)/9_swap.odb: $(call flow_inputs,$(FLOW_BUILD)/9_eco.odb flow/swap.tcl scripts/hold_check.tcl $(FLOW_BACK_COMMON))
 	@$(call flow_run,swap,9_swap)
 
 # stronger drivers for nets over the slew limit, with only their nets routed again
-$(FLOW_BUILD)/9_fix.odb: $(call flow_inputs,$(FLOW_BUILD)/9_swap.odb flow/fix.tcl $(FLOW_BACK_COMMON))
+$(FLOW_BUILD)/9_fix.odb: $(call flow_inputs,$(FLOW_BUILD)/9_swap.odb flow/fix.tcl scripts/eco_route.tcl $(FLOW_BACK_COMMON))
 	@$(call flow_run,fix,9_fix)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds &: \

@@ -1,5 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source [file join $project_root flow timing.tcl]
+source [file join $project_root scripts hold_check.tcl]
+source [file join $project_root scripts eco_route.tcl]
 
 set step $::env(FLOW_ECO_STEP)
 if {$step ni {repair route reroute}} {
@@ -16,11 +18,18 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# the swap stage's hold floor at FF, in ps: no endpoint may end under it worse than the routed block had it
+set hold_floor 5.0
+set hold_file [file join $build_dir 9_eco_hold_before.txt]
+
 if {$step eq "repair"} {
-  # the routed block's own parasitics
-  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-  set spef [file join $build_dir 9_eco_before.spef]
-  write_spef $spef
+  # The routed block's own parasitics, as the route stage extracted them. An extraction in this session rewrites
+  # every wire and drops the router's patches (all 107,808 routed nets and 198,447 patches of 1.1's 8_route.odb),
+  # so the wires that the ECO keeps would reach the detailed router with violations all over the block.
+  set spef [file join $build_dir 8_route.spef]
+  if {![file exists $spef]} {
+    error "eco: $spef, which the route stage writes beside 8_route.odb, is missing"
+  }
 
   # The router's incremental mode starts from the guides that the detailed route followed, which the database
   # keeps, and collects every net that the repair changes. A fresh global route of the routed block is not made:
@@ -33,11 +42,34 @@ if {$step eq "repair"} {
   read_timing [list read_extracted $spef]
   set timing [file join $report_dir 9_eco_timing.rpt]
   report_timing_summary "routed, before the ECO" $timing w
+  set hold_reference [hold_endpoints $hold_floor]
+  set channel [open $hold_file w]
+  dict for {pin slack} $hold_reference {
+    puts $channel "$pin $slack"
+  }
+  close $channel
+  puts "eco: [dict size $hold_reference] endpoints under the hold floor of $hold_floor ps at FF before the ECO"
 
   set block [ord::get_db_block]
   set routed {}
   foreach inst [$block getInsts] {
     dict set routed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  proc connections {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+  }
+  set connected {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set connected [$net getName] [connections $net]
+    }
   }
 
   # repair_timing switches the parasitics source to detailed routing whenever the block is routed, and under that
@@ -55,10 +87,16 @@ if {$step eq "repair"} {
 
   # Setup first by threshold-voltage swaps alone: an SLVT cell has the LVT cell's footprint and pins, so these
   # cells keep their places and wires. Whatever is left, with slew and hold, is repaired by any move.
+  # Each repair is followed by a full hold analysis at FF on the same parasitics. The swaps alone are not taken
+  # back, since the repair after them mends hold with a margin; the moves are judged again after extraction.
   eco_repair_timing -setup -sequence vt_swap -setup_margin 10 -repair_tns 100 -skip_last_gasp -verbose
   report_timing_summary "routed, after threshold-voltage swaps" $timing a
+  set worse [hold_worsened $hold_reference $hold_floor]
+  puts "eco: after the swaps, [format_totals [timing_totals]]; [dict size $worse] endpoints under the hold floor worse than before ([format_worsened $worse])"
   repair_design -slew_margin 10 -cap_margin 10
   eco_repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 100 -verbose
+  set worse [hold_worsened $hold_reference $hold_floor]
+  puts "eco: after the repair, [format_totals [timing_totals]]; [dict size $worse] endpoints under the hold floor worse than before ([format_worsened $worse])"
 
   # only new and resized cells move in legalization; a cell swapped to the other threshold voltage stays
   proc footprint {master} {
@@ -91,11 +129,14 @@ if {$step eq "repair"} {
     $inst setPlacementStatus PLACED
   }
 
-  # the wires of every net on an added, moved or resized cell are taken up, and only those nets are routed again;
-  # a swap to the other threshold voltage keeps the footprint and needs no new wires
+  # The wires of every net on an added, moved or resized cell, and of every net whose pins changed, are taken up,
+  # and only those nets are routed again. A swap to the other threshold voltage keeps the footprint and needs no
+  # new wires. The incremental global route takes up the wires of every net on a cell that it saw change, swapped
+  # cells included (1.1: 906 nets lost their wires for no new pin), so the wires that stay are detached from their
+  # nets across its end and attached again after it.
   set touched 0
-  set rerouted 0
   set swapped 0
+  set reroute {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $routed $name]} {
@@ -109,19 +150,51 @@ if {$step eq "repair"} {
     incr touched
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set reroute [$net getName] cell
       }
     }
   }
-  puts "eco: $swapped cells swapped to the other threshold voltage in place; $touched cells added, resized or moved; wires of $rerouted nets taken up"
+  set reconnected 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $reroute [$net getName]]} continue
+    if {![dict exists $connected [$net getName]] || [dict get $connected [$net getName]] ne [connections $net]} {
+      dict set reroute [$net getName] pins
+      incr reconnected
+    }
+  }
+  set taken 0
+  set detached {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    if {[dict exists $reroute [$net getName]]} {
+      odb::dbWire_destroy $wire
+      incr taken
+    } else {
+      $wire detach
+      lappend detached $wire $net
+    }
+  }
+  puts "eco: $swapped cells swapped to the other threshold voltage in place; $touched cells added, resized or moved; [dict size $reroute] nets to route again ($reconnected with changed pins only), wires of $taken taken up"
   # The usage that the loaded guides stand for is wider than the wires drawn, so the router reports overflow
   # where the detailed route has none (run6: GRT-0116 in this call); the changed nets are routed all the same,
   # and the detailed router, which sees the real wires, settles them.
   global_route -end_incremental -allow_congestion -congestion_report_file [file join $report_dir 9_eco_congestion.rpt]
+  foreach {wire net} $detached {
+    $wire attach $net
+  }
+  set open 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    incr open
+    if {![dict exists $reroute [$net getName]]} {
+      error "eco: [$net getName] lost its wires, but none of its cells or pins changed"
+    }
+  }
+  puts "eco: [expr {[llength $detached] / 2}] nets keep their wires; $open nets left for the detailed router"
   global_connect
   write_db [file join $build_dir 9_eco_placed.odb]
   exit
@@ -132,53 +205,17 @@ set block [ord::get_db_block]
 set summary [file join $report_dir 9_eco.txt]
 set drc [file join $report_dir 9_eco_drc.rpt]
 
-# First only the nets that lost their wires are routed. The router can find no access point for an untouched pin
-# beside the new cells while the old wires stand (DRT-1231 on run4): that pin's net loses its wires too, and the
-# make rule runs this step again, a few times, before it falls back to the reroute step.
+# only the nets that lost their wires in the repair step are routed, on the routed block
 if {$step eq "route"} {
-  set unreachable [file join $build_dir 9_eco_unreachable.txt]
-  set taken 0
-  if {[file exists $unreachable]} {
-    foreach name [split [string trim [exec cat $unreachable]] \n] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "eco: net $name of $unreachable is not in the design"
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr taken
-      }
-    }
-  }
-  puts "eco: wires of $taken nets with unreachable pins taken up as well"
-  if {[catch {detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1} message]} {
-    puts "eco: routing the changed nets alone failed: $message"
-    if {[regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-      set slash [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-      if {$inst ne "NULL"} {
-        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          set channel [open $unreachable a]
-          puts $channel [[$iterm getNet] getName]
-          close $channel
-          puts "eco: net [[$iterm getNet] getName] of $pin_name listed for the next round"
-          exit 4
-        }
-      }
-    }
-    exit 3
-  }
+  lassign [route_changed_nets $block $drc eco] targets rounds seconds kept changed lost
   set channel [open $summary w]
-  puts $channel "changed nets routed alone, with $taken nets whose pins were unreachable"
+  puts $channel "changed nets routed on the routed block: $targets nets in $rounds rounds, $seconds s"
+  puts $channel "nets that kept their wires: $kept, of which the router changed $changed and took up $lost"
   close $channel
 }
 
-# Every wire is taken up, the clock's too, and routed again on the global routes of the repair step. With the clock
-# nets' wires kept, the router left pins of 156 clock nets unjoined to them after its first iteration (run6's release
-# chain: "pin not visited", 267,876 violations), and stopped on "checkConnectivity break, net clk".
-# The clock is routed again from the same global routes, and the extraction after this step times it as routed.
+# The explicit fallback (ECO_REROUTE in flow/back.mk): every wire is taken up, the clock's too, and routed again on
+# the global routes of the repair step.
 if {$step eq "reroute"} {
   set cleared 0
   foreach net [$block getNets] {
@@ -209,7 +246,9 @@ if {![design_is_routed]} {
 check_placement -verbose -report_file_name [file join $report_dir 9_check_placement.rpt]
 check_supply_pins
 
-write_db [file join $build_dir 9_eco.odb]
+# the database is written before the extraction, which drops the router's patches, and renamed once judged
+set database [file join $build_dir 9_eco.odb]
+write_db $database.new
 
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $build_dir 9_eco.spef]
@@ -217,5 +256,24 @@ read_timing [list read_extracted [file join $build_dir 9_eco.spef]]
 report_timing_summary "after the ECO, extracted" $timing a
 file delete [file join $report_dir 9_clock.rpt]
 report_clock_tree [file join $report_dir 9_clock.rpt]
+
+# every move and swap of the repair, judged on the extracted wires against the routed block before it
+set hold_reference {}
+set channel [open $hold_file]
+foreach line [split [string trim [read $channel]] \n] {
+  if {[llength $line] == 2} {
+    dict set hold_reference {*}$line
+  }
+}
+close $channel
+set worse [hold_worsened $hold_reference $hold_floor]
+set channel [open $summary a]
+puts $channel "after the ECO, extracted: [format_totals [timing_totals]]"
+puts $channel "endpoints under the hold floor of $hold_floor ps at FF: [dict size $hold_reference] before the ECO, [dict size [hold_endpoints $hold_floor]] after, [dict size $worse] of them worse"
+close $channel
 puts [exec cat $summary]
 puts [exec grep -E {^(==|ss|ff|standard)} $timing]
+if {[dict size $worse]} {
+  error "eco: [dict size $worse] endpoints end under the hold floor worse than before the ECO: [format_worsened $worse 5]"
+}
+file rename -force $database.new $database
