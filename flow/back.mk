@@ -55,6 +55,13 @@ $(FLOW_BUILD)/9_eco.odb: $(call flow_inputs,$(FLOW_BUILD)/9_eco_placed.odb $(FLO
 $(FLOW_BUILD)/9_swap.odb: $(call flow_inputs,$(FLOW_BUILD)/9_eco.odb flow/swap.tcl scripts/hold_check.tcl $(FLOW_BACK_COMMON))
 	@$(call flow_run,swap,9_swap)
 
+# the swap stage's hold judgement on flops swapped beside the worst hold path, on no hold path of their own
+.PHONY: swap-hold-fails
+swap-hold-fails: $(FLOW_BUILD)/9_eco.odb
+	$(flow_openroad) scripts/swap_hold_break.tcl > $(FLOW_BUILD)/logs/swap_hold_break.log 2>&1 || \
+	  { tail -5 $(FLOW_BUILD)/logs/swap_hold_break.log; echo "swap-hold-fails: the judgement kept a swap that costs hold"; exit 1; }
+	@grep '^swap-hold-fails:' $(FLOW_BUILD)/logs/swap_hold_break.log
+
 # stronger drivers for nets over the slew limit, with only their nets routed again
 $(FLOW_BUILD)/9_fix.odb: $(call flow_inputs,$(FLOW_BUILD)/9_swap.odb flow/fix.tcl scripts/eco_route.tcl $(FLOW_BACK_COMMON))
 	@$(call flow_run,fix,9_fix)
