@@ -207,9 +207,9 @@ set drc [file join $report_dir 9_eco_drc.rpt]
 
 # only the nets that lost their wires in the repair step are routed, on the routed block
 if {$step eq "route"} {
-  lassign [route_changed_nets $block $drc eco] targets rounds seconds kept changed lost
+  lassign [route_changed_nets $block $drc eco] targets rounds seconds kept changed lost barred
   set channel [open $summary w]
-  puts $channel "changed nets routed on the routed block: $targets nets in $rounds rounds, $seconds s"
+  puts $channel "changed nets routed on the routed block: $targets nets ($barred for pins with M2 shapes) in $rounds rounds, $seconds s"
   puts $channel "nets that kept their wires: $kept, of which the router changed $changed and took up $lost"
   close $channel
 }

@@ -151,8 +151,8 @@ foreach inst [$block getInsts] {
 puts "fix: wires of [dict size $nets] nets taken up: [join [dict keys $nets] {, }]"
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $report_dir 9_fix_congestion.rpt]
 set drc [file join $report_dir 9_fix_drc.rpt]
-lassign [route_changed_nets $block $drc fix] targets rounds seconds kept changed lost
-puts "fix: $targets nets routed in $rounds rounds, $seconds s; $kept nets kept their wires, of which the router changed $changed and took up $lost"
+lassign [route_changed_nets $block $drc fix] targets rounds seconds kept changed lost barred
+puts "fix: $targets nets routed ($barred for pins with M2 shapes) in $rounds rounds, $seconds s; $kept nets kept their wires, of which the router changed $changed and took up $lost"
 if {![design_is_routed]} {
   error "fix: some nets are not routed"
 }
