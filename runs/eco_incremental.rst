@@ -90,7 +90,7 @@ Before and after on 1.1's data
      - 101,963
    * - ECO route, pin access
      - 10 min (8 threads)
-     - 39 min (3 threads)
+     - 32 min (3 threads)
    * - ECO route, first iteration
      - 48,368 violations, 30.6 min (8 threads)
      - 16,561 violations, 32.8 min (3 threads)
