@@ -193,6 +193,45 @@ proc clock_gate_of {pin} {
   }
 }
 
+# Arrivals are aligned to the free registers around each clock cell rather than to the mean of the block: the north
+# band is a long branch from the trunk, and a gate aligned to the block's mean there captured 93 ps ahead of the
+# free registers that launch into it. The mean is taken over a 60 um square, or over the block where that square
+# holds fewer than 20 free registers.
+proc local_arrivals {scene} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set bins {}
+  set every {}
+  sta::worst_slack_cmd max
+  foreach pin [clock_pins_of [all_registers -clock clk -edge_triggered]] {
+    if {[clock_gate_of $pin] ne ""} continue
+    set time [clock_arrival $pin $scene]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    dict lappend bins [expr {int($x / $dbu / 20)}],[expr {int($y / $dbu / 20)}] $time
+    lappend every $time
+  }
+  return [list $bins [lindex [statistics $every] 0]]
+}
+
+proc local_target {arrivals x y} {
+  lassign $arrivals bins mean
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set column [expr {int($x / $dbu / 20)}]
+  set row [expr {int($y / $dbu / 20)}]
+  set times {}
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [expr {$column + $dx}],[expr {$row + $dy}]
+      if {[dict exists $bins $key]} {
+        lappend times {*}[dict get $bins $key]
+      }
+    }
+  }
+  if {[llength $times] < 20} {
+    return $mean
+  }
+  return [lindex [statistics $times] 0]
+}
+
 # The builder brings the registers behind clock gates 25 to 45 ps ahead of the free ones. Each gate whose
 # registers arrive earlier than the free registers' mean by more than the tolerance gets one more buffer ahead of
 # its clock pin, a round at a time, with the parasitics estimated again after each
@@ -206,11 +245,7 @@ proc balance_clock_gates {parasitics scene tolerance rounds {prefix clkdelay}} {
   for {set round 1} {$round <= $rounds} {incr round} {
     {*}$parasitics
     sta::worst_slack_cmd max
-    set free {}
-    foreach pin [dict get $gates {}] {
-      lappend free [clock_arrival $pin $scene]
-    }
-    set target [lindex [statistics $free] 0]
+    set local [local_arrivals $scene]
     set early 0
     dict for {gate pins} $gates {
       if {$gate eq ""} continue
@@ -219,6 +254,7 @@ proc balance_clock_gates {parasitics scene tolerance rounds {prefix clkdelay}} {
         lappend times [clock_arrival $pin $scene]
       }
       set mean [lindex [statistics $times] 0]
+      set target [local_target $local {*}[lrange [$gate getLocation] 0 1]]
       if {$target - $mean <= $tolerance} continue
       set clock_pin [get_pins "[$gate getName]/CLK"]
       lassign [$gate getLocation] x y
@@ -230,9 +266,291 @@ proc balance_clock_gates {parasitics scene tolerance rounds {prefix clkdelay}} {
       incr added
       incr early
     }
-    puts [format "balance: round %d, free registers' mean %.1f ps at %s, %d gates more than %.0f ps ahead" \
-      $round $target $scene $early $tolerance]
+    puts [format "balance: round %d at %s, %d gates more than %.0f ps ahead of the free registers around them" \
+      $round $scene $early $tolerance]
     if {!$early} break
   }
   return $added
+}
+
+# cells that pass the clock from the clock ports down to the register and memory pins: every cell on the way
+# but registers and memories, so that a delay cell or gate put into a clock net is found as well
+proc clock_network_cells {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port {clk reg_clk} {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  set cells {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ASYNC)} $master]} continue
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      lappend cells $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# The tree is built once, by the clock stage, which marks each of its cells. A cell in the clock network without
+# the mark came from a later repair, and a clock buffer that drives nothing is left over from a retap (the builder's
+# dummy loads, clkload*, drive nothing by design).
+proc mark_clock_cells {} {
+  set count 0
+  foreach inst [clock_network_cells] {
+    if {[odb::dbIntProperty_find $inst clock_tree] eq "NULL"} {
+      odb::dbIntProperty_create $inst clock_tree 1
+    }
+    incr count
+  }
+  return $count
+}
+
+proc check_clock_cells {} {
+  set foreign {}
+  set idle {}
+  set count 0
+  foreach inst [clock_network_cells] {
+    incr count
+    if {[odb::dbIntProperty_find $inst clock_tree] eq "NULL"} {
+      lappend foreign "[$inst getName] ([[$inst getMaster] getName])"
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm GCLK]
+    }
+    if {[string match clkload* [$inst getName]]} continue
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] < 2} {
+      lappend idle [$inst getName]
+    }
+  }
+  if {[llength $foreign] || [llength $idle]} {
+    error "clock network: of $count cells, [llength $foreign] were not placed by the clock stage [lrange $foreign 0 9]\
+      and [llength $idle] drive nothing [lrange $idle 0 9]"
+  }
+  puts "clock network: $count cells, each from the clock stage and each with a load"
+  return $count
+}
+
+# clock buffers that a retap left without a load go, with their nets, until none is left
+proc remove_idle_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set idle {}
+    foreach inst [clock_network_cells] {
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [string match clkload* [$inst getName]]} continue
+      set net [$output getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+        lappend idle $inst
+      }
+    }
+    if {![llength $idle]} break
+    foreach inst $idle {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# clock arrival of every clk register at a scene, by the clock gate that it sits behind ("" for none)
+proc register_arrivals {scene} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [clock_pins_of [all_registers -clock clk -edge_triggered]] {
+    dict lappend arrivals [clock_gate_of $pin] [clock_arrival $pin $scene]
+  }
+  return $arrivals
+}
+
+# the net up the clock network from a cell's clock input whose arrival is nearest the target; the search stops
+# at a clock gate and below the root cell, and 40 ps above the target
+proc clock_net_nearest {iterm target scene} {
+  set net [$iterm getNet]
+  set best $net
+  set best_error [expr {abs([clock_arrival [iterm_pin $iterm] $scene] - $target)}]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+    if {[$net getFirstOutput] eq "NULL"} break
+    set arrival [clock_arrival [iterm_pin $input] $scene]
+    if {abs($arrival - $target) < $best_error} {
+      set best $net
+      set best_error [expr {abs($arrival - $target)}]
+    }
+    if {$arrival < $target - 40} break
+  }
+  return $best
+}
+
+# each gate to the net whose arrival is the free registers' mean less the gate's own delay, through a feed buffer
+# beside the gates where group_size or more go to one net
+proc lift_clock_gates {scene group_size} {
+  set block [ord::get_db_block]
+  set arrivals [register_arrivals $scene]
+  set local [local_arrivals $scene]
+  set groups {}
+  dict for {gate times} $arrivals {
+    if {$gate eq ""} continue
+    set clock_pin [$gate findITerm CLK]
+    set own [expr {[lindex [statistics $times] 0] - [clock_arrival [iterm_pin $clock_pin] $scene]}]
+    set target [local_target $local {*}[lrange [$gate getLocation] 0 1]]
+    set net [clock_net_nearest $clock_pin [expr {$target - $own}] $scene]
+    if {$net ne [$clock_pin getNet]} {
+      dict lappend groups [$net getName] $gate
+    }
+  }
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set feeds 0
+  set direct 0
+  set fed 0
+  dict for {name gates} $groups {
+    set net [$block findNet $name]
+    set source ""
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+      set source [[[$driver getInst] findITerm A] getNet]
+      if {[$source getFirstOutput] eq "NULL"} {
+        set source ""
+      }
+    }
+    if {[llength $gates] < $group_size || $source eq ""} {
+      foreach gate $gates {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $net
+        incr direct
+      }
+      continue
+    }
+    set xs {}
+    set ys {}
+    set feed_net [odb::dbNet_create $block clkgate_feed_net_$feeds]
+    $feed_net setSigType CLOCK
+    foreach gate $gates {
+      lassign [[$gate findITerm CLK] getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $feed_net
+    }
+    set buffer [odb::dbInst_create $block $master clkgate_feed_$feeds]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $feed_net
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+    incr feeds
+    incr fed [llength $gates]
+  }
+  detailed_placement
+  puts "clock gates: $direct lifted straight, $fed through $feeds feed buffers"
+}
+
+# a feed whose gates' registers come later than the free registers' mean by more than the tolerance takes its
+# input from one level higher, a round at a time
+proc raise_gate_feeds {scene tolerance rounds} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [register_arrivals $scene]
+    set local [local_arrivals $scene]
+    set raised 0
+    foreach buffer [$block getInsts] {
+      if {![string match clkgate_feed_* [$buffer getName]]} continue
+      set times {}
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[dict exists $arrivals [$iterm getInst]]} {
+          lappend times {*}[dict get $arrivals [$iterm getInst]]
+        }
+      }
+      if {![llength $times]} continue
+      set target [local_target $local {*}[lrange [$buffer getLocation] 0 1]]
+      if {[lindex [statistics $times] 0] - $target < $tolerance} continue
+      set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+      set up [[[$driver getInst] findITerm A] getNet]
+      if {[$up getFirstOutput] eq "NULL"} continue
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $up
+      incr raised
+    }
+    puts [format "clock gates: round %d, %d feeds raised a level" $round $raised]
+    if {!$raised} break
+  }
+}
+
+# Leaf nets to the mean of every register: an early leaf gets a delay buffer ahead of its driver, a late one takes
+# its driver's input from the net up the tree whose arrival fits.
+proc align_clock_leaves {scene tolerance rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # leaves of port registers go to the mean of the block, since the port budgets count from it
+  set port_leaves {}
+  foreach pin [port_registers {eng_* walk_* inv_* bus_in_* bus_out_*}] {
+    dict set port_leaves [[sta::sta_to_db_pin $pin] getNet] 1
+  }
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set local [local_arrivals $scene]
+    set leaves {}
+    foreach pin [clock_pins_of [all_registers -clock clk -edge_triggered]] {
+      dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] [clock_arrival $pin $scene]
+    }
+    set delayed 0
+    set lifted 0
+    dict for {net times} $leaves {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+      set input [[$driver getInst] findITerm A]
+      if {[dict exists $port_leaves $net]} {
+        set target [lindex $local 1]
+      } else {
+        set target [local_target $local {*}[lrange [[$driver getInst] getLocation] 0 1]]
+      }
+      set off [expr {[lindex [statistics $times] 0] - $target}]
+      if {$off < -$tolerance} {
+        lassign [$input getAvgXY] found x y
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [iterm_pin $input]] \
+          -location [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]] \
+          -buffer_name clkleaf_delay_${round}_$delayed -net_name clkleaf_delay_net_${round}_$delayed
+        [$input getNet] setSigType CLOCK
+        incr delayed
+      } elseif {$off > $tolerance} {
+        set at_input [clock_arrival [iterm_pin $input] $scene]
+        set upper [clock_net_nearest $input [expr {$at_input - $off}] $scene]
+        if {$upper ne [$input getNet]} {
+          $input disconnect
+          $input connect $upper
+          incr lifted
+        }
+      }
+    }
+    detailed_placement
+    puts [format "clock leaves: round %d at %s, %d delayed, %d lifted" $round $scene $delayed $lifted]
+    if {!$delayed && !$lifted} break
+  }
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
