@@ -51,6 +51,28 @@ $(FLOW_BUILD)/9_eco.odb: $(call flow_inputs,$(FLOW_BUILD)/9_eco_placed.odb $(FLO
 	fi; \
 	echo "9_eco $$(( $$(date +%s) - start )) s, $$route" >> $(FLOW_BUILD)/logs/times.txt
 
+# The route rounds' reading of the router's violation report, on a report with an escaped net, port and cell pin;
+# the same check with Tcl list parsing of the names (tests/cases/eco_report_list_parsing.patch) must fail.
+ECO_REPORT_DB ?= $(FLOW_BUILD)/8_route.odb
+ECO_REPORT_BUILD := $(FLOW_BUILD)/eco_report
+eco_report_check = ECO_REPORT_DB=$(abspath $(ECO_REPORT_DB)) ECO_REPORT_SCRIPT=$(1)/scripts/eco_route.tcl \
+  ECO_REPORT_OUT=$(1) $(flow_openroad) scripts/eco_report_check.tcl > $(1)/check.log 2>&1
+.PHONY: eco-route-fails
+eco-route-fails: $(ECO_REPORT_DB)
+	rm -rf $(ECO_REPORT_BUILD)
+	mkdir -p $(ECO_REPORT_BUILD)/new/scripts $(ECO_REPORT_BUILD)/old/scripts
+	cp scripts/eco_route.tcl $(ECO_REPORT_BUILD)/new/scripts
+	cp scripts/eco_route.tcl $(ECO_REPORT_BUILD)/old/scripts
+	patch --batch --forward -p1 -d $(ECO_REPORT_BUILD)/old -i $(abspath tests/cases/eco_report_list_parsing.patch)
+	$(call eco_report_check,$(abspath $(ECO_REPORT_BUILD)/new)) || \
+	  { tail -8 $(ECO_REPORT_BUILD)/new/check.log; echo "eco-route-fails: the report's nets were not found"; exit 1; }
+	if $(call eco_report_check,$(abspath $(ECO_REPORT_BUILD)/old)); then \
+	  echo "eco-route-fails: list parsing of the report passed"; exit 1; fi
+	grep -q 'not all found' $(ECO_REPORT_BUILD)/old/check.log \
+	  || { tail -8 $(ECO_REPORT_BUILD)/old/check.log; echo "eco-route-fails: list parsing failed otherwise"; exit 1; }
+	@grep -h '^eco-report: found' $(ECO_REPORT_BUILD)/new/check.log $(ECO_REPORT_BUILD)/old/check.log
+	@echo "eco-route-fails: the report's nets are found, and list parsing loses them as it should"
+
 # threshold-voltage swaps in place on the routed block: no cell moves and no wire changes
 $(FLOW_BUILD)/9_swap.odb: $(call flow_inputs,$(FLOW_BUILD)/9_eco.odb flow/swap.tcl scripts/hold_check.tcl $(FLOW_BACK_COMMON))
 	@$(call flow_run,swap,9_swap)
