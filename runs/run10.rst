@@ -87,6 +87,29 @@ leaf alignment did not converge. Each round delayed more than 380 leaves, becaus
 of the free registers around it, and that mean moves up as the neighbours are delayed. The stage was stopped in its
 repair.
 
+The clock part of the stage was run again on run10's placement with the committed script, cut before the repair and
+writing the database (6_cts_clock.odb), on eight threads: it gave the same counts and figures. ``make
+check-clock-cells`` passed on that database (5,238 cells), and ``make check-clock-cells-fails`` put a BUFx2 ahead of
+a bank register's clock pin and saw the check fail on it. The probe scripts/probes/clock_and_page.tcl read that
+database on the placement estimate (runs/run10_probe.txt):
+
+.. code-block:: none
+
+   loads of the clk port net: clkbuf_root_clk44566 (BUFx16f_ASAP7_75t_L)
+   ss  free registers 7087, mean 511.6 ps, 423.0 to 644.6 ps; gated registers 9104, mean 510.1 ps, 456.1 to 655.2 ps
+   ss setup: slack -197.90 ps, from u_tracker/gen_entry[0].state_q[0]$_DFF_P_/QN to u_tracker/gen_entry[14].replay_q$_SDFF_PP0_/D
+     launch clock path 9 cells, capture clock path 10 cells, 3 shared
+     last common cell: clkbuf_0_clk (BUFx12_ASAP7_75t_L), 3 cells below the port
+     reconvergence credit: 19.11 ps
+   launch registers: 512, comparator inputs: 2410
+   comparator inputs by repeaters ahead of them: 0: 961, 1: 372, 2: 790, 3: 273, 4: 11, 5: 3
+
+So the trunk is shared, and the worst path gets 19.11 ps of credit where release 1.1's got none, but the tree's
+spread (423 to 645 ps at SS) is far too wide. On the placement estimate no comparator input has more than five
+repeaters ahead of it (ten in release 1.1); the repeaters of routed runs are still to be counted. The port registers
+came 87.7 ps off the mean at SS and 73.9 ps at FF, and the memories' clocks 60 to 120 ps ahead of their input
+registers, since the leaves below them were delayed after the memories were tapped.
+
 Experiments on release 1.1's placement
 --------------------------------------
 

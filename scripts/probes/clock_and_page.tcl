@@ -72,12 +72,13 @@ puts $output ""
 # common point and reconvergence credit of the worst setup path at SS and hold path at FF
 puts $output "2. worst paths: common clock cell and reconvergence credit"
 foreach {delay scene} {max ss min ff} {
-  set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 1] 0]
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
   set report [file tempfile report_file]
   close $report
-  report_checks -path_delay $delay -scenes $scene -format full_clock_expanded -digits 2 > $report_file
+  report_checks -path_delay $delay -scenes $scene -from [get_property $path startpoint] -to [get_property $path endpoint] \
+    -format full_clock_expanded -digits 2 > $report_file
   set channel [open $report_file]
   set text [read $channel]
   close $channel
@@ -103,7 +104,7 @@ foreach {delay scene} {max ss min ff} {
     puts $output [format "%s %s: slack %s ps, from %s to %s (a port)" $scene [dict get {max setup min hold} $delay] $slack $start $end]
   }
   puts $output "  last common cell: $common"
-  puts $output "  reconvergence credit: $credit ps"
+  puts $output "  reconvergence credit: [expr {$credit eq "" ? "none" : [format "%.2f ps" [expr {abs($credit)}]]}]"
 }
 puts $output ""
 
@@ -187,9 +188,10 @@ dict for {depth count} [lsort -stride 2 -integer $near] {
 }
 puts $output [format "worst setup slack %.2f ps; comparator inputs on paths within 50 ps of it, by repeaters ahead: %s" \
   $worst [expr {[llength $counts] ? [join $counts {, }] : "none"}]]
-set deepest 0
-foreach depth [dict keys $near] {
-  set deepest [expr {max($deepest, $depth)}]
+if {[dict size $near]} {
+  set deepest [tcl::mathfunc::max {*}[dict keys $near]]
+  puts $output "most repeaters ahead of such an input: $deepest (target: two at most)"
+} else {
+  puts $output "no path within 50 ps of the worst passes a comparator input"
 }
-puts $output "most repeaters ahead of such an input: $deepest (target: two at most)"
 close $output
