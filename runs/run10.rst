@@ -107,8 +107,9 @@ database on the placement estimate (runs/run10_probe.txt):
 So the trunk is shared, and the worst path gets 19.11 ps of credit where release 1.1's got none, but the tree's
 spread (423 to 645 ps at SS) is far too wide. On the placement estimate no comparator input has more than five
 repeaters ahead of it (ten in release 1.1); the repeaters of routed runs are still to be counted. The port registers
-came 87.7 ps off the mean at SS and 73.9 ps at FF, and the memories' clocks 60 to 120 ps ahead of their input
-registers, since the leaves below them were delayed after the memories were tapped.
+came 87.7 ps off the mean at SS and 73.9 ps at FF. The memories' clocks came 14 to 80 ps ahead of their earliest
+input register at FF, and further ahead of the mean than the stage aimed at, since the leaves were delayed after the
+memories were tapped.
 
 Experiments on release 1.1's placement
 --------------------------------------
