@@ -133,7 +133,7 @@ CI times
      - 15
    * - 0c5087f (release 1.2 in progress)
      - 950 s
-     - 15, beside a probe and an ECO route test of four and three threads
+     - 15, beside a probe of eight threads and an ECO route test of three
 
 The critical path is synthesis (303 to 347 s), floorplan, grid and scan (267 s), global placement (to 767 to 876 s
 from the start) and the early sign-off run (148 to 218 s). The function step (580 s) and the scan flushes run beside
