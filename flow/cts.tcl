@@ -10,9 +10,11 @@ read_wire_rc
 create_clock -name clk -period 1250 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
-# The clock wire estimate is the fitted one (flow/rc.tcl), since about 70% of the routed clock wire lies on M2 to
-# M4: the router keeps only the trunks on M5 to M7, and the leaf nets take the signal layers. On M4 the router took
-# the trunks around the memory row, whose blockage covers M1 to M4, and doubled their length.
+# The tree is built and aligned on the M5 estimate, where its trunks are routed. The fitted clock value of
+# flow/rc.tcl (47 ohm/um) is an average over leaf nets on M2 to M4 and trunks on M5 to M7, and on the long trunks
+# it gave a tree spread from 423 to 645 ps at SS (run10); on M5 the port registers came within 28 ps of the mean.
+# On M4 the router took the trunks around the memory row, whose blockage covers M1 to M4, and doubled their length.
+set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # the memories leave the net while the tree is built: on the builder's tree their clock came at or after that of
