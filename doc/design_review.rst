@@ -549,9 +549,10 @@ finding stands and is listed in the README.
      - The clock stage builds one tree for each clock without insertion delays, puts one root cell at each clock port,
        places each clock gate at the centre of its registers and lifts it up the shared trunk by its own delay, taps
        the memories from the trunk, aligns the leaves and holds the clock nets from later repair.
-     - runs/run10.rst. On release 1.1's placement an earlier form of the stage gave the worst setup path 15.3 ps of
-       credit (none before). Open: on the new placement the alignment did not converge (setup -197.9 ps before
-       repair, against -89.2 ps in release 1.1), so the stage is not yet in a routed run.
+     - runs/run10.rst and run10_probe.txt: a single load on the clk port, and 19.11 ps of credit on the worst setup
+       path (none in release 1.1). On the fitted clock wire estimate the alignment did not converge (setup
+       -197.9 ps before repair), and on the M5 estimate it did (-139.5 ps, against -89.2 ps in release 1.1).
+       Open: the stage is not yet in a routed run.
    * - 42
      - ``check_clock_cells`` knew the clock stage's cells by name. Delay buffers that ``balance_clock_gates`` puts
        ahead of a gate take the gate's module path and a number (``gen_port[4].../clkdelay_937301``), so the check
@@ -568,9 +569,11 @@ finding stands and is listed in the README.
        The walker and invalidation registers are at the end of the north branch of the builder's tree: 52.6 ps
        off the mean at SS in the experiment runs, and the stage neither holds the window nor stops on it.
      - high (sign-off)
-     - Port-register leaves align to the block mean, not the local one. Open: a late leaf in the north band finds no
-       early net nearby, since the trunk reaches the band only through the macro row, so the window is not met.
-     - Open (runs/run10.rst).
+     - Port-register leaves align to the block mean, not the local one, and the tree is built and aligned on the M5
+       clock wire estimate. On the fitted estimate a late leaf in the north band found no early net nearby and the
+       window was missed by far (87.7 ps).
+     - runs/run10.rst: 28.0 ps at SS and 25.8 ps at FF after the tree on the placement estimate. Open: the stage
+       neither stops on the window nor has a routed figure.
    * - 44
      - The tracker proof stepped each copy through its next-state cone and ignored its clock: a copy clocked from a
        gated entry clock, or on the falling edge, was still "3,921 of 3,921 proven".

@@ -111,6 +111,41 @@ came 87.7 ps off the mean at SS and 73.9 ps at FF. The memories' clocks came 14 
 input register at FF, and further ahead of the mean than the stage aimed at, since the leaves were delayed after the
 memories were tapped.
 
+The clock wire estimate
+-----------------------
+
+The fitted clock value of flow/rc.tcl (47 ohm/um) averages leaf nets, about 70% of the routed clock wire on M2 to M4,
+with trunks routed on M5 to M7. The builder and the alignment use it on every clock net, long trunks included. The
+clock part of the stage was run once more on run10's placement with the estimate of M5 for the clock (the setting of
+release 1.1), everything else as committed:
+
+.. list-table:: after the tree, before repair (flow SDC, placement estimate)
+   :header-rows: 1
+
+   * - point
+     - fitted clock estimate (run10)
+     - M5 clock estimate
+   * - setup WNS / TNS at SS
+     - -197.90 ps / -34,177.9 ps
+     - -139.46 ps / -24,770.5 ps
+   * - hold WNS at SS / FF
+     - -154.27 ps / -145.29 ps
+     - -126.18 ps / -79.98 ps
+   * - clk registers at SS: mean, range
+     - 511.6 ps, 423.0 to 644.6 ps (free)
+     - 439.7 ps, 387.8 to 566.2 ps
+   * - port registers, worst offset from the mean at SS / FF
+     - 87.7 ps / 73.9 ps
+     - 28.0 ps / 25.8 ps
+   * - leaves delayed / lifted in the three rounds
+     - 383/130, 457/55, 424/12
+     - 321/148, 54/93, 74/0
+
+On the M5 estimate the alignment converges and the port registers meet the 30 ps aim on the estimate, so the stage
+builds the tree on it again (commit b31e3dc). Setup before repair is still 50 ps worse than release 1.1's. Whether
+the repair and global route recover it is the question of run11, which was started from run10's placement with that
+stage.
+
 Experiments on release 1.1's placement
 --------------------------------------
 

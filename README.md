@@ -30,7 +30,7 @@ database shows (runs/release11_open_items.txt). In so far:
 - the wire RC of the placement and global-route estimates fitted to release 1.1's extraction (runs/calibration.rst);
 - the outline and macro row held at release 1.1's, and the tracker placed as one region in the north band;
 - a clock stage that builds one tree for each clock from a root cell at the port, with the gates lifted up the shared
-  trunk, and holds the tree from later repair (runs/run10.rst; its alignment does not converge yet);
+  trunk, and holds the tree from later repair (runs/run10.rst; not yet in a routed run);
 - post-route stages that route only the nets they change and judge swaps by a full hold analysis
   (runs/eco_incremental.rst).
 
@@ -78,10 +78,12 @@ Open in release 1.1, each with its figure (read at SS by scripts/probes/open_ite
 runs/release11_open_items.txt), and where release 1.2 stands on it:
 
 - the clock tree parts at the clock port, with no common cell after the port (6,607 free registers at 429.0 ps and
-  9,104 gated at 443.1 ps). Release 1.2's one tree gave the worst path 15.3 ps of reconvergence credit on release
-  1.1's placement, but its alignment did not converge on the new placement (setup -197.9 ps before repair, runs/run10.rst);
-- the port registers, 57.8 ps from the mean arrival at SS (release 1.2's aim: 30 ps). The north band's branch of the
-  tree comes 50 to 60 ps late, and no early net lies near it (doc/design_review.rst, row 43);
+  9,104 gated at 443.1 ps). Release 1.2's one tree has a single root cell at the port and gave the worst path 19.11 ps
+  of reconvergence credit on its placement, but setup before repair is -139.5 ps against release 1.1's -89.2 ps, and
+  no routed run has it yet (runs/run10.rst);
+- the port registers, 57.8 ps from the mean arrival at SS (release 1.2's aim: 30 ps). Release 1.2's tree gives 28.0 ps
+  at SS and 25.8 ps at FF on the placement estimate; the routed figure is still to come (doc/design_review.rst,
+  row 43);
 - the tracker's miss page reaches the comparators through up to ten repeaters (270.6 ps on the worst path). The page
   copies are in release 1.2 but not yet in a routed run;
 - global route estimates setup 85 ps kinder than extraction at SS. The fitted RC closes 17 ps of that on release 1.1's
