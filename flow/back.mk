@@ -14,13 +14,20 @@ $(FLOW_BUILD)/8_route.odb: $(call flow_inputs,$(FLOW_BUILD)/7_groute.odb flow/ro
 
 # Timing repair on the extracted parasitics of the routed block, then only the nets that it changed are routed
 # again, on the routed block. ECO_REROUTE=fallback routes every net again from the repair step's global routes when
-# that fails, and ECO_REROUTE=always does so at once; the stage's summary (reports/9_eco.txt) and logs/times.txt name
-# the route that made the database.
+# the route fails (a failed hold judgement is not routed again), and ECO_REROUTE=always does so at once; the stage's
+# summary (reports/9_eco.txt) and logs/times.txt name the route that made the database.
 ECO_REROUTE ?= no
 ifeq ($(filter no fallback always,$(ECO_REROUTE)),)
 $(error ECO_REROUTE is '$(ECO_REROUTE)', not no, fallback or always)
 endif
 FLOW_ECO_INPUTS := flow/eco.tcl scripts/eco_route.tcl scripts/hold_check.tcl $(FLOW_BACK_COMMON)
+
+# files that a stage writes beside its database and a later stage reads; their hashes are inputs of that stage
+$(FLOW_BUILD)/8_route.spef: $(FLOW_BUILD)/8_route.odb
+$(FLOW_BUILD)/9_eco_hold_before.txt $(FLOW_BUILD)/9_eco_changed.txt: $(FLOW_BUILD)/9_eco_placed.odb
+$(FLOW_BUILD)/9_eco.spef: $(FLOW_BUILD)/9_eco.odb
+$(FLOW_BUILD)/8_route.spef $(FLOW_BUILD)/9_eco_hold_before.txt $(FLOW_BUILD)/9_eco_changed.txt $(FLOW_BUILD)/9_eco.spef:
+	@test -f $@ || { echo "$@ is missing, though the stage that writes $(notdir $<) writes it too"; exit 1; }
 
 $(FLOW_BUILD)/eco_route.txt: flow-force
 	@mkdir -p $(@D)
@@ -28,17 +35,18 @@ $(FLOW_BUILD)/eco_route.txt: flow-force
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_BUILD)/9_eco_placed.odb: export FLOW_ECO_STEP := repair
-$(FLOW_BUILD)/9_eco_placed.odb: $(call flow_inputs,$(FLOW_BUILD)/8_route.odb $(FLOW_ECO_INPUTS))
+$(FLOW_BUILD)/9_eco_placed.odb: $(call flow_inputs,$(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/8_route.spef $(FLOW_ECO_INPUTS))
 	@$(call flow_run,eco,9_eco_placed)
 
-$(FLOW_BUILD)/9_eco.odb: $(call flow_inputs,$(FLOW_BUILD)/9_eco_placed.odb $(FLOW_ECO_INPUTS)) $(FLOW_BUILD)/eco_route.txt
+$(FLOW_BUILD)/9_eco.odb: $(call flow_inputs,$(FLOW_BUILD)/9_eco_placed.odb $(FLOW_BUILD)/9_eco_hold_before.txt \
+  $(FLOW_BUILD)/9_eco_changed.txt $(FLOW_ECO_INPUTS)) $(FLOW_BUILD)/eco_route.txt
 	@mkdir -p $(FLOW_BUILD)/logs; rm -f $@; start=$$(date +%s); status=skipped; \
 	if [ $(ECO_REROUTE) != always ]; then \
 	  FLOW_ECO_STEP=route $(flow_openroad) flow/eco.tcl > $(FLOW_BUILD)/logs/9_eco.log 2>&1; status=$$?; \
 	fi; \
 	if [ $$status = 0 ]; then \
 	  route="changed nets routed"; \
-	elif [ $(ECO_REROUTE) = no ]; then \
+	elif [ $(ECO_REROUTE) = no ] || grep -q 'under the hold floor worse' $(FLOW_BUILD)/logs/9_eco.log; then \
 	  rm -f $@; grep -E 'ERROR|Error' $(FLOW_BUILD)/logs/9_eco.log | tail -20; \
 	  echo "9_eco failed, see $(FLOW_BUILD)/logs/9_eco.log"; exit 1; \
 	else \
@@ -50,6 +58,14 @@ $(FLOW_BUILD)/9_eco.odb: $(call flow_inputs,$(FLOW_BUILD)/9_eco_placed.odb $(FLO
 	  route="every net routed"; \
 	fi; \
 	echo "9_eco $$(( $$(date +%s) - start )) s, $$route" >> $(FLOW_BUILD)/logs/times.txt
+
+# the ECO stage's hold judgement on swaps that cost hold on the worst hold path of the routed block
+.PHONY: eco-hold-fails
+eco-hold-fails: $(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/8_route.spef
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(flow_openroad) scripts/eco_hold_break.tcl > $(FLOW_BUILD)/logs/eco_hold_break.log 2>&1 || \
+	  { tail -5 $(FLOW_BUILD)/logs/eco_hold_break.log; echo "eco-hold-fails: the judgement passed a swap that costs hold"; exit 1; }
+	@grep '^eco-hold-fails:' $(FLOW_BUILD)/logs/eco_hold_break.log
 
 # The route rounds' reading of the router's violation report, on a report with an escaped net, port and cell pin;
 # the same check with Tcl list parsing of the names (tests/cases/eco_report_list_parsing.patch) must fail.
@@ -74,7 +90,8 @@ eco-route-fails: $(ECO_REPORT_DB)
 	@echo "eco-route-fails: the report's nets are found, and list parsing loses them as it should"
 
 # threshold-voltage swaps in place on the routed block: no cell moves and no wire changes
-$(FLOW_BUILD)/9_swap.odb: $(call flow_inputs,$(FLOW_BUILD)/9_eco.odb flow/swap.tcl scripts/hold_check.tcl $(FLOW_BACK_COMMON))
+$(FLOW_BUILD)/9_swap.odb: $(call flow_inputs,$(FLOW_BUILD)/9_eco.odb $(FLOW_BUILD)/9_eco.spef flow/swap.tcl \
+  scripts/hold_check.tcl $(FLOW_BACK_COMMON))
 	@$(call flow_run,swap,9_swap)
 
 # the swap stage's hold judgement on flops swapped beside the worst hold path, on no hold path of their own
@@ -85,7 +102,8 @@ swap-hold-fails: $(FLOW_BUILD)/9_eco.odb
 	@grep '^swap-hold-fails:' $(FLOW_BUILD)/logs/swap_hold_break.log
 
 # stronger drivers for nets over the slew limit, with only their nets routed again
-$(FLOW_BUILD)/9_fix.odb: $(call flow_inputs,$(FLOW_BUILD)/9_swap.odb flow/fix.tcl scripts/eco_route.tcl $(FLOW_BACK_COMMON))
+$(FLOW_BUILD)/9_fix.odb: $(call flow_inputs,$(FLOW_BUILD)/9_swap.odb $(FLOW_BUILD)/9_eco.spef flow/fix.tcl \
+  scripts/eco_route.tcl scripts/hold_check.tcl $(FLOW_BACK_COMMON))
 	@$(call flow_run,fix,9_fix)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds &: \

@@ -18,9 +18,12 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# the swap stage's hold floor at FF, in ps: no endpoint may end under it worse than the routed block had it
+# The swap stage's hold floor, in ps: no endpoint may end under it at SS or FF worse than the routed block had it.
+# An endpoint outside the fan-out of the ECO's cells and nets may lose up to the tolerance (see hold_judgement).
 set hold_floor 5.0
+set hold_tolerance 0.5
 set hold_file [file join $build_dir 9_eco_hold_before.txt]
+set changed_file [file join $build_dir 9_eco_changed.txt]
 
 if {$step eq "repair"} {
   # The routed block's own parasitics, as the route stage extracted them. An extraction in this session rewrites
@@ -42,13 +45,18 @@ if {$step eq "repair"} {
   read_timing [list read_extracted $spef]
   set timing [file join $report_dir 9_eco_timing.rpt]
   report_timing_summary "routed, before the ECO" $timing w
-  set hold_reference [hold_endpoints $hold_floor]
-  set channel [open $hold_file w]
-  dict for {pin slack} $hold_reference {
-    puts $channel "$pin $slack"
+  set hold_reference [hold_reference $hold_floor $hold_tolerance]
+  write_hold_reference $hold_file $hold_reference
+  puts "eco: [dict size [dict get $hold_reference ss]] endpoints at SS and [dict size [dict get $hold_reference ff]] at FF\
+    under the hold floor of $hold_floor ps plus $hold_tolerance ps before the ECO"
+  proc hold_worse_both {reference floor} {
+    set items {}
+    foreach scene {ss ff} {
+      set worse [hold_worsened [dict get $reference $scene] $floor $scene]
+      lappend items "[dict size $worse] at [string toupper $scene] ([format_worsened $worse])"
+    }
+    return [join $items ", "]
   }
-  close $channel
-  puts "eco: [dict size $hold_reference] endpoints under the hold floor of $hold_floor ps at FF before the ECO"
 
   set block [ord::get_db_block]
   set routed {}
@@ -91,12 +99,12 @@ if {$step eq "repair"} {
   # back, since the repair after them mends hold with a margin; the moves are judged again after extraction.
   eco_repair_timing -setup -sequence vt_swap -setup_margin 10 -repair_tns 100 -skip_last_gasp -verbose
   report_timing_summary "routed, after threshold-voltage swaps" $timing a
-  set worse [hold_worsened $hold_reference $hold_floor]
-  puts "eco: after the swaps, [format_totals [timing_totals]]; [dict size $worse] endpoints under the hold floor worse than before ([format_worsened $worse])"
+  puts "eco: after the swaps, [format_totals [timing_totals]]; endpoints under the hold floor worse than before:\
+    [hold_worse_both $hold_reference $hold_floor]"
   repair_design -slew_margin 10 -cap_margin 10
   eco_repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 100 -verbose
-  set worse [hold_worsened $hold_reference $hold_floor]
-  puts "eco: after the repair, [format_totals [timing_totals]]; [dict size $worse] endpoints under the hold floor worse than before ([format_worsened $worse])"
+  puts "eco: after the repair, [format_totals [timing_totals]]; endpoints under the hold floor worse than before:\
+    [hold_worse_both $hold_reference $hold_floor]"
 
   # only new and resized cells move in legalization; a cell swapped to the other threshold voltage stays
   proc footprint {master} {
@@ -137,15 +145,19 @@ if {$step eq "repair"} {
   set touched 0
   set swapped 0
   set reroute {}
+  set channel [open $changed_file w]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $routed $name]} {
       lassign [dict get $routed $name] location master
       if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
+      puts $channel $name
       if {$location eq [$inst getLocation] && [footprint $master] eq [footprint [[$inst getMaster] getName]]} {
         incr swapped
         continue
       }
+    } else {
+      puts $channel $name
     }
     incr touched
     foreach iterm [$inst getITerms] {
@@ -155,6 +167,7 @@ if {$step eq "repair"} {
       }
     }
   }
+  close $channel
   set reconnected 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $reroute [$net getName]]} continue
@@ -207,7 +220,7 @@ set drc [file join $report_dir 9_eco_drc.rpt]
 
 # only the nets that lost their wires in the repair step are routed, on the routed block
 if {$step eq "route"} {
-  lassign [route_changed_nets $block $drc eco] targets rounds seconds kept changed lost barred
+  lassign [route_changed_nets $block $drc eco] targets rounds seconds kept changed lost barred touched_nets
   set channel [open $summary w]
   puts $channel "changed nets routed on the routed block: $targets nets ($barred for pins with M2 shapes) in $rounds rounds, $seconds s"
   puts $channel "nets that kept their wires: $kept, of which the router changed $changed and took up $lost"
@@ -227,6 +240,7 @@ if {$step eq "reroute"} {
     }
   }
   puts "eco: wires of $cleared nets taken up, clock nets included"
+  set touched_nets [lmap net [$block getNets] {$net getName}]
   detailed_route -output_drc $drc -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
   set channel [open $summary w]
   puts $channel "every net routed again, clock nets included, $cleared nets"
@@ -248,32 +262,45 @@ check_supply_pins
 
 # the database is written before the extraction, which drops the router's patches, and renamed once judged
 set database [file join $build_dir 9_eco.odb]
+set spef [file join $build_dir 9_eco.spef]
 write_db $database.new
 
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef [file join $build_dir 9_eco.spef]
-read_timing [list read_extracted [file join $build_dir 9_eco.spef]]
+write_spef $spef.new
+read_timing [list read_extracted $spef.new]
 report_timing_summary "after the ECO, extracted" $timing a
 file delete [file join $report_dir 9_clock.rpt]
 report_clock_tree [file join $report_dir 9_clock.rpt]
 
-# every move and swap of the repair, judged on the extracted wires against the routed block before it
-set hold_reference {}
-set channel [open $hold_file]
-foreach line [split [string trim [read $channel]] \n] {
-  if {[llength $line] == 2} {
-    dict set hold_reference {*}$line
+# every move and swap of the repair and every new wire, judged on the extracted wires against the routed block
+set hold_reference [read_hold_reference $hold_file]
+set cells {}
+set channel [open $changed_file]
+foreach line [split [read $channel] \n] {
+  if {$line ne ""} {
+    lappend cells $line
   }
 }
 close $channel
-set worse [hold_worsened $hold_reference $hold_floor]
+lassign [hold_judgement $hold_reference $hold_floor $hold_tolerance $cells $touched_nets] failures untouched_loss
 set channel [open $summary a]
 puts $channel "after the ECO, extracted: [format_totals [timing_totals]]"
-puts $channel "endpoints under the hold floor of $hold_floor ps at FF: [dict size $hold_reference] before the ECO, [dict size [hold_endpoints $hold_floor]] after, [dict size $worse] of them worse"
+foreach scene {ss ff} {
+  puts $channel "endpoints under the hold floor of $hold_floor ps at [string toupper $scene]:\
+    [dict size [hold_endpoints $hold_floor $scene]] after the ECO"
+}
+puts $channel [format "hold judgement: %d cells and %d nets changed, %d endpoints fail, largest loss outside the change %.2f ps\
+  (tolerance %.2f ps)" [llength $cells] [llength $touched_nets] [llength $failures] $untouched_loss $hold_tolerance]
 close $channel
 puts [exec cat $summary]
 puts [exec grep -E {^(==|ss|ff|standard)} $timing]
-if {[dict size $worse]} {
-  error "eco: [dict size $worse] endpoints end under the hold floor worse than before the ECO: [format_worsened $worse 5]"
+
+# a failed database and its parasitics are kept for diagnosis
+if {[llength $failures]} {
+  file rename -force $database.new [file join $build_dir 9_eco_failed.odb]
+  file rename -force $spef.new [file join $build_dir 9_eco_failed.spef]
+  error "eco: [llength $failures] endpoints end under the hold floor worse than before the ECO:\
+    [format_failures $failures]; database kept as 9_eco_failed.odb"
 }
+file rename -force $spef.new $spef
 file rename -force $database.new $database

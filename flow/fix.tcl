@@ -5,6 +5,7 @@
 # whose wire runs about 100 um (runs/run9.rst).
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source [file join $project_root flow timing.tcl]
+source [file join $project_root scripts hold_check.tcl]
 source [file join $project_root scripts eco_route.tcl]
 
 read_db [file join $build_dir 9_swap.odb]
@@ -14,6 +15,11 @@ set spef [file join $build_dir 9_eco.spef]
 read_timing [list read_extracted $spef]
 set timing [file join $report_dir 9_fix_timing.rpt]
 report_timing_summary "routed, after the swaps" $timing w
+
+# hold before the fixes, judged again after extraction as in the ECO stage
+set hold_floor 5.0
+set hold_tolerance 0.5
+set hold_reference [hold_reference $hold_floor $hold_tolerance]
 
 # the sign-off slew limit at SS, less a margin for the new wires
 set slew_limit 320.0
@@ -151,19 +157,35 @@ foreach inst [$block getInsts] {
 puts "fix: wires of [dict size $nets] nets taken up: [join [dict keys $nets] {, }]"
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $report_dir 9_fix_congestion.rpt]
 set drc [file join $report_dir 9_fix_drc.rpt]
-lassign [route_changed_nets $block $drc fix] targets rounds seconds kept changed lost barred
+lassign [route_changed_nets $block $drc fix] targets rounds seconds kept changed lost barred touched_nets
 puts "fix: $targets nets routed ($barred for pins with M2 shapes) in $rounds rounds, $seconds s; $kept nets kept their wires, of which the router changed $changed and took up $lost"
 if {![design_is_routed]} {
   error "fix: some nets are not routed"
 }
 check_placement -verbose -report_file_name [file join $report_dir 9_fix_check_placement.rpt]
 check_supply_pins
-write_db [file join $build_dir 9_fix.odb]
+set database [file join $build_dir 9_fix.odb]
+set spef [file join $build_dir 9_fix.spef]
+write_db $database.new
 
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef [file join $build_dir 9_fix.spef]
-read_timing [list read_extracted [file join $build_dir 9_fix.spef]]
+write_spef $spef.new
+read_timing [list read_extracted $spef.new]
 report_timing_summary "after the fixes, extracted" $timing a
 set left [slew_violators]
 puts "fix: pins over the slew limit at SS after the fixes: [llength $left] ([join [lrange $left 0 4] {, }])"
 puts [exec grep -E {^(==|ss|ff|standard)} $timing]
+
+lassign [hold_judgement $hold_reference $hold_floor $hold_tolerance [dict keys $resized] $touched_nets] \
+  failures untouched_loss
+puts [format "fix: hold judgement: %d cells and %d nets changed, %d endpoints fail, largest loss outside the change\
+  %.2f ps (tolerance %.2f ps)" [dict size $resized] [llength $touched_nets] [llength $failures] $untouched_loss \
+  $hold_tolerance]
+if {[llength $failures]} {
+  file rename -force $database.new [file join $build_dir 9_fix_failed.odb]
+  file rename -force $spef.new [file join $build_dir 9_fix_failed.spef]
+  error "fix: [llength $failures] endpoints end under the hold floor worse than before the fixes:\
+    [format_failures $failures]; database kept as 9_fix_failed.odb"
+}
+file rename -force $spef.new $spef
+file rename -force $database.new $database

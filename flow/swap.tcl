@@ -369,6 +369,7 @@ proc clock_pass {pass} {
 # data paths, then clock buffers, again while either changes anything: a clock buffer moves the capture of some paths
 # earlier, and those paths get their data swaps in the next pass; a buffer refused once is tried again there
 set start_reference [hold_endpoints $hold_floor]
+set start_reference_ss [hold_endpoints $hold_floor ss]
 set start_totals [timing_totals]
 set judged 0
 set data_swapped {}
@@ -417,10 +418,15 @@ set current [state]
 show "slew drivers: $slew_swaps of [llength $violators] pins' drivers" $current
 puts "swap: pins over the slew limit at SS after the swaps: [llength $slew_left] ([join [lrange $slew_left 0 4] {, }])"
 
-# the whole stage against its start: no endpoint may end under the hold floor worse than it began
+# The whole stage against its start: no endpoint may end under the hold floor worse than it began, at FF or SS.
+# The batches and trials are judged at FF only.
 set worse [hold_worsened $start_reference $hold_floor]
 if {[dict size $worse]} {
   error "swap: [dict size $worse] endpoints end under the hold floor of $hold_floor ps worse than at the start: [format_worsened $worse 5]"
+}
+set worse [hold_worsened $start_reference_ss $hold_floor ss]
+if {[dict size $worse]} {
+  error "swap: [dict size $worse] endpoints end under the hold floor of $hold_floor ps at SS worse than at the start: [format_worsened $worse 5]"
 }
 
 # every change must be a swap to the SLVT twin in place, since no routing follows
