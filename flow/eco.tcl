@@ -209,6 +209,7 @@ if {$step eq "repair"} {
   }
   puts "eco: [expr {[llength $detached] / 2}] nets keep their wires; $open nets left for the detailed router"
   global_connect
+  check_clock_cells
   write_db [file join $build_dir 9_eco_placed.odb]
   exit
 }
@@ -259,6 +260,7 @@ if {![design_is_routed]} {
 }
 check_placement -verbose -report_file_name [file join $report_dir 9_check_placement.rpt]
 check_supply_pins
+check_clock_cells
 
 # the database is written before the extraction, which drops the router's patches, and renamed once judged
 set database [file join $build_dir 9_eco.odb]

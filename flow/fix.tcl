@@ -116,6 +116,7 @@ foreach name $violators {
 }
 if {![dict size $resized]} {
   puts "fix: no driver resized; the database goes on as it is"
+  check_clock_cells
   write_db [file join $build_dir 9_fix.odb]
   exit
 }
@@ -164,6 +165,7 @@ if {![design_is_routed]} {
 }
 check_placement -verbose -report_file_name [file join $report_dir 9_fix_check_placement.rpt]
 check_supply_pins
+check_clock_cells
 set database [file join $build_dir 9_fix.odb]
 set spef [file join $build_dir 9_fix.spef]
 write_db $database.new

@@ -456,6 +456,7 @@ puts $channel "endpoints under the hold floor of $hold_floor ps: [dict size $sta
 close $channel
 puts "swap: [exec cat [file join $report_dir 9_swap.txt]]"
 
+check_clock_cells
 write_db [file join $build_dir 9_swap.odb]
 report_timing_summary "after the swaps, on the ECO stage's extracted wires" $timing a
 file delete [file join $report_dir 9_swap_clock.rpt]
