@@ -6,10 +6,10 @@ stage repairs timing on the extracted parasitics of the routed block (``9_eco_pl
 that the repair changed (``9_eco.odb``), the swap stage changes threshold voltages in place (``9_swap.odb``), and the
 fix stage strengthens the drivers of nets over the slew limit and routes their nets again (``9_fix.odb``). In
 release 1.1 the ECO stage took up every wire and routed the whole block again (6,426 s of its 8,623 s), and the fix
-stage took 3,418 s for one net. This record covers the changes at commits 26b9103 to c5f31d9 of branch s16-post and
-their runs on release 1.1's databases (each on three threads, pinned to three cores that the machine's other work
-did not use, beside a second openroad session of this work). Release 1.1's figures are from its own build
-(8 threads).
+stage took 3,418 s for one net. This record covers the changes at commits 26b9103 to f89ea38 of branch s16-post
+(with the merge of the clock stage's branch at 0d1dbfa) and their runs on release 1.1's databases, each on three
+threads pinned to three cores that the machine's other work did not use. Release 1.1's figures are from its own
+build (8 threads).
 
 Why the changed nets could not be routed alone
 ----------------------------------------------
@@ -70,6 +70,48 @@ global-route cell edge with every preferred access point on one side: 5,374 nets
 the 916 changed ones. The rule rests on the router's own source and on these two pins; whether it covers every
 case is settled only by a complete route.
 
+The route step of c5f31d9 on a copy of the replayed ``9_eco_placed.odb`` ran pin access in 31:30 and the router's
+first iteration in 32:45, without DRT-1231:
+
+.. code-block:: none
+
+   [INFO DRT-0199]   Number of violations = 16561.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 10% with 16561 violations.
+       elapsed time = 00:02:38, memory = 18672.23 (MB).
+
+The process ended there, about 70 minutes after its start, without a message. The log holds no error, and the kernel
+log has no out-of-memory kill for it (peak 18.8 GB of 48 GB). Its router violations at the end, the connectivity,
+the untouched nets whose wires changed and the timing against 1.1's ``9_eco`` (setup -28.86 ps at SS, hold +7.07 ps
+at FF) are therefore not known. It was not run again (see Failed or unchecked).
+
+Route rounds and the router's report
+------------------------------------
+
+A round after a route with violations takes up the wires of every net that the router's report (``-output_drc``)
+names. The rounds read the ``srcs:`` lines with Tcl list commands, which drop backslash escapes. In 1.1's
+``8_route.odb`` 73,604 of 108,264 nets have escaped names (``ack_rdata\[0\]``, everything under ``gen_port``,
+``gen_bank`` and ``gen_entry``), so the parsed name found no net, the round took up nothing and the router ran
+again on the same wires. Cell pin (``iterm:``) and port (``bterm:``) sources were ignored. Each line is now split
+on white space and every name is looked up as written. A cell pin or a port gives its net, while cell obstructions
+(``inst:``) and blockages are left to the net on the other side of the violation. A round whose report names
+violations but no net with wires stops the stage and prints the head of the report.
+
+``make eco-route-fails`` writes a report in the router's format (taken from the router's source, since no report
+of a real route with such names has been read here) with an escaped net, a pin of an escaped cell and a port of
+1.1's ``8_route.odb``, and reads it with the current procedure and with the former list parsing
+(``tests/cases/eco_report_list_parsing.patch``):
+
+.. code-block:: none
+
+   eco-report: found    {ack_rdata\[0\]} {bank_inval_busy\[0\]} {bus_in_data[0]}
+   eco-report: found
+
+The router's DRT-1231 error returns only its ID to Tcl, so 1.1's fix stage read the pin from its log and the first
+version of the shared route procedure lost that retry. The procedure now captures the router's output in the
+session, reads the pin from it, takes up that pin's net and routes again, for up to three pins, in the ECO and fix
+stages alike. This path has not met a real DRT-1231.
+
 Before and after on 1.1's data
 ------------------------------
 
@@ -96,7 +138,7 @@ Before and after on 1.1's data
      - 16,561 violations, 32.8 min (3 threads)
    * - ECO route, end
      - 0 violations, 6,426 s
-     - not reached when written
+     - not reached: the run ended 2:38 into the second iteration
    * - swap, cells swapped
      - 252 (2 clock buffers)
      - 374 (4 clock buffers), 5 taken back for hold
@@ -145,25 +187,65 @@ swap-hold-fails`` shows it failing: the 17 LVT flops that share the capture cloc
 (``u_tracker/gen_entry[10].vpn_q[15]``, 7.068 ps) go to SLVT, with the floor put 5 fs above that slack. Their
 clock pins load the net, the capture edge comes later, and the endpoint falls to 6.87 ps. None of them lies on a hold
 path, so a judgement by the swapped cells' own paths keeps them, and the full analysis rejects them (826 s). The ECO
-stage writes the FF hold of every endpoint under the floor before its repair (``9_eco_hold_before.txt``) and fails
-after its extraction if any endpoint ends under the floor worse than that. Its repair step prints the same
-comparison after the swaps and after the repair, on its own parasitics, and takes nothing back there.
+stage's repair step prints the same comparison at SS and FF after the swaps and after the repair, on its own
+parasitics, and takes nothing back there. Its judgement after extraction is described under Hold judgement.
 
 Fix stage
 ---------
 
-The fix stage routes its changed nets with the ECO stage's procedure and reads no log. Its run on 1.1's
-``9_swap.odb`` first stopped on a fault of the wire digest (the decoder's patch rectangles have no Tcl access;
-the digest now reads the wire's raw entries), and the second was stopped after pin access to give the ECO route the
-cores. The fix stage's handling of DRT-1231 is therefore unchecked.
+The fix stage routes its changed nets with the ECO stage's procedure and judges hold as the ECO stage does. Its run on
+1.1's ``9_swap.odb`` first stopped on a fault of the wire digest (the decoder's patch rectangles have no Tcl access; the
+digest now reads the wire's raw entries), and the second was stopped after pin access to give the ECO route the cores.
+The fix stage's handling of DRT-1231 is therefore unchecked.
+
+Hold judgement
+--------------
+
+The ECO stage judged hold at FF only, failed on any endpoint that lost 0.01 ps, and kept nothing for diagnosis.
+The detailed router also changes wires of nets that the ECO left alone, and the extraction couples every net to
+its neighbours, so an endpoint far from the change could stop a stage of several hours. The ECO and fix stages now
+judge hold at SS and FF after their extraction against the block before the stage, with the swap stage's floor
+(5.0 ps). An endpoint under the floor is judged strictly (a loss of 0.01 ps, the slack's rounding, fails it) when
+its data fan-in, up to the launching registers, or the clock path of any of those registers or of its own holds a
+changed cell or the driver of a net whose wires are new or changed. Every other endpoint under the floor may lose up
+to 0.5 ps. The 0.5 ps is stated, not measured, and the stage's summary prints the largest loss outside the change,
+so that the first complete run can confirm or replace it. The ECO's reference (every endpoint under 5.5 ps at SS
+and FF) and its list of changed cells are written by the repair step. A failed database is kept with its SPEF as
+``9_eco_failed.odb`` or ``9_fix_failed.odb``. The swap stage still judges its batches at FF, and its check of the
+whole stage now covers SS as well.
+
+``make eco-hold-fails`` reads 1.1's ``8_route.odb`` and ``8_route.spef``, passes the unchanged block, sets the
+launch flop of the worst hold path at FF to SLVT and judges again (6.5 min on two threads):
+
+.. code-block:: none
+
+   eco-hold-fails: endpoints under 5.5 ps before the swaps: 0 at SS, 106 at FF
+   eco-hold-fails: 1 cells swapped on the path to u_tracker/rsp_ppn_q[4]$_DFFE_PP_/SI, hold at FF -14.80 -> -22.11 ps
+   eco-hold-fails: with the cells named as changed, 2 endpoints fail: u_tracker/rsp_ppn_q[4]$_DFFE_PP_/SI at SS over the floor -> -14.19 ps (changed), u_tracker/rsp_ppn_q[4]$_DFFE_PP_/SI at FF -14.80 ps -> -22.11 ps (changed)
+
+The case tests the strict judgement only. No input has yet shown an endpoint outside the change passing within
+the tolerance.
+
+Clock network
+-------------
+
+The branch now holds the clock stage's branch (s16-clock). The three stages read the wire RC through
+``read_wire_rc``, which adds the values fitted to a routed run to the platform's, and they end with
+``check_clock_cells``, which fails on a cell in the clock network that the clock stage did not mark or on an idle
+clock buffer. A threshold-voltage swap keeps the instance and its mark. On the clock experiment database
+``exp/c3/6_cts.odb``, once its 10 idle buffers were removed and its tree marked in memory, the check passed 4,342
+cells after 20 clock buffers went to SLVT and failed on a BUFx2 put ahead of a register's clock pin (a scratch
+check). Release 1.1's databases carry no marks, so each of these stages now stops at that check on them.
 
 Make rules
 ----------
 
-The stage and database names are unchanged. The ECO stage's inputs now include its helper scripts, and
-``eco_route.txt`` keeps the stage's setting, so a changed ``ECO_REROUTE`` runs the stage again under the hash scheme.
-``ECO_REROUTE=no`` (the default) routes the changed nets only and fails when that fails, ``fallback`` then routes
-every net again, and ``always`` does so at once. A fallback prints a line and writes it to ``logs/times.txt``, and
+The stage and database names are unchanged. The ECO stage's inputs now include its helper scripts, and ``eco_route.txt``
+keeps the stage's setting, so a changed ``ECO_REROUTE`` runs the stage again under the hash scheme. ``ECO_REROUTE=no``
+(the default) routes the changed nets only and fails when that fails, ``fallback`` then routes every net again unless
+the hold judgement failed, and ``always`` does so at once. The hashes of ``8_route.spef`` (read by the repair step), of
+the repair step's hold reference and changed cells (read by the route step) and of ``9_eco.spef`` (read by the swap and
+fix stages) are inputs of the stages that read them. A fallback prints a line and writes it to ``logs/times.txt``, and
 ``reports/9_eco.txt`` names the route that made the database. Route rounds read the router's violation report
 (``-output_drc``) and the database's unrouted nets.
 
@@ -171,14 +253,18 @@ Failed or unchecked
 -------------------
 
 - The new repair step itself was not run, only replayed (see above), and its hold prints are unchecked.
-- The ECO route with the rule for M2 pins (c5f31d9, on the replayed database) passed its first iteration without
-  DRT-1231 and with 16,561 violations, and was in its second iteration when this record was written. Its end
-  (violations, connectivity, untouched nets changed, time) and its timing against 1.1's 9_eco (setup -28.86 ps at
-  SS, hold +7.07 ps at FF) are not known, nor whether the second and third iterations, which are incremental too
-  and cut the block at other cell edges, meet DRT-1231.
-- The fix stage was not run to the end.
+- The ECO route of c5f31d9 on the replayed database ended without a message in its second iteration. No ECO route
+  has reached its end, so the route rounds, the DRT-1231 retry inside them, the hold judgement on a routed result
+  and the 0.5 ps tolerance are unchecked on real data. A new run could not end before this record was due.
+- Since the merge, the ECO, swap and fix stages stop on 1.1's databases at ``check_clock_cells``. They can run only
+  on databases from the merged clock stage, of which none exists yet.
+- The fix stage was not run to the end, and its hold judgement has not run.
 - The rule for M2 pins routes 5,374 untouched nets again, which is more than the changed nets.
 - The detailed router runs pin access (32 minutes here) and two incremental iterations over the whole block (about
   30 minutes each here) however few nets change.
-- Swap figures come from one run on three threads; the stage's longer time is its 35 full analyses and the shared
-  cores.
+- The ECO's global route runs with ``-allow_congestion``, and its overflow is logged but not counted.
+- The repair step's placement estimates for changed nets now use the fitted wire RC of ``read_wire_rc``, whose
+  effect on the ECO has not been measured.
+- Swap figures come from one run on three threads, before the merge; the stage's longer time is its 35 full
+  analyses and the shared cores. ``swap-hold-fails`` now reads the wire RC as the stage does and has not been run
+  again.

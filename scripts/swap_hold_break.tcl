@@ -6,7 +6,7 @@ source [file join $project_root flow timing.tcl]
 source [file join $project_root scripts hold_check.tcl]
 
 read_db [file join $build_dir 9_eco.odb]
-source [file join $platform_dir setRC.tcl]
+read_wire_rc
 read_timing [list read_extracted [file join $build_dir 9_eco.spef]]
 
 set path_end [lindex [find_timing_paths -path_delay min -scenes ff -group_path_count 1 -endpoint_path_count 1] 0]
