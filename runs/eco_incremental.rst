@@ -266,5 +266,5 @@ Failed or unchecked
 - The repair step's placement estimates for changed nets now use the fitted wire RC of ``read_wire_rc``, whose
   effect on the ECO has not been measured.
 - Swap figures come from one run on three threads, before the merge; the stage's longer time is its 35 full
-  analyses and the shared cores. ``swap-hold-fails`` now reads the wire RC as the stage does and has not been run
-  again.
+  analyses and the shared cores. ``swap-hold-fails`` now reads the wire RC as the stage does; run again at da6af0a
+  it rejects the same 17 swaps with the same endpoint at 6.87 ps (463 s).
