@@ -207,24 +207,31 @@ its neighbours, so an endpoint far from the change could stop a stage of several
 judge hold at SS and FF after their extraction against the block before the stage, with the swap stage's floor
 (5.0 ps). An endpoint under the floor is judged strictly (a loss of 0.01 ps, the slack's rounding, fails it) when
 its data fan-in, up to the launching registers, or the clock path of any of those registers or of its own holds a
-changed cell or the driver of a net whose wires are new or changed. Every other endpoint under the floor may lose up
-to 0.5 ps. The 0.5 ps is stated, not measured, and the stage's summary prints the largest loss outside the change,
+changed cell or the driver of a net whose wires are new or changed. A changed cell also loads the nets at its
+inputs, so their drivers count as changed too. Every other endpoint under the floor may lose up to 0.5 ps. The 0.5 ps is stated, not measured, and the stage's summary prints the largest loss outside the change,
 so that the first complete run can confirm or replace it. The ECO's reference (every endpoint under 5.5 ps at SS
 and FF) and its list of changed cells are written by the repair step. A failed database is kept with its SPEF as
 ``9_eco_failed.odb`` or ``9_fix_failed.odb``. The swap stage still judges its batches at FF, and its check of the
 whole stage now covers SS as well.
 
-``make eco-hold-fails`` reads 1.1's ``8_route.odb`` and ``8_route.spef``, passes the unchanged block, sets the
-launch flop of the worst hold path at FF to SLVT and judges again (6.5 min on two threads):
+``make eco-hold-fails`` reads 1.1's ``8_route.odb`` and ``8_route.spef`` and passes the unchanged block. It then
+sets the launch flop of the worst hold path at FF to SLVT and judges again. Next it returns that flop to LVT, sets
+the other seven LVT flops on the endpoint's capture clock net to SLVT, and judges once with them named and once with
+nothing named (8.4 min on three threads):
 
 .. code-block:: none
 
    eco-hold-fails: endpoints under 5.5 ps before the swaps: 0 at SS, 106 at FF
    eco-hold-fails: 1 cells swapped on the path to u_tracker/rsp_ppn_q[4]$_DFFE_PP_/SI, hold at FF -14.80 -> -22.11 ps
    eco-hold-fails: with the cells named as changed, 2 endpoints fail: u_tracker/rsp_ppn_q[4]$_DFFE_PP_/SI at SS over the floor -> -14.19 ps (changed), u_tracker/rsp_ppn_q[4]$_DFFE_PP_/SI at FF -14.80 ps -> -22.11 ps (changed)
+   eco-hold-fails: path cells back to LVT, 7 flops on the capture clock net swapped, hold at FF -14.800 -> -14.897 ps
+   eco-hold-fails: with the clock net's loads named as changed, 4 endpoints fail: u_tracker/rsp_ppn_q[2]$_DFFE_PP_/SI at SS over the floor -> 3.51 ps (changed), u_tracker/rsp_ppn_q[4]$_DFFE_PP_/SI at FF -14.80 ps -> -14.90 ps (changed), u_tracker/rsp_ppn_q[2]$_DFFE_PP_/SI at FF -9.26 ps -> -14.50 ps (changed), u_tracker/rsp_ppn_q[4]$_DFFE_PP_/D at FF 2.26 ps -> 2.16 ps (changed)
+   eco-hold-fails: with nothing named, 2 endpoints fail, largest loss inf ps against 0.50 ps
 
-The case tests the strict judgement only. No input has yet shown an endpoint outside the change passing within
-the tolerance.
+The seven flops lie on none of the worst endpoint's paths, and it loses 0.10 ps through the load on its clock net.
+It fails strictly because that net's driver counts as changed. With nothing named, the two endpoints that lost
+0.10 ps pass within the tolerance, and only the swapped flop ``rsp_ppn_q[2]``, whose own hold fell by 5.24 ps at
+FF, fails.
 
 Clock network
 -------------

@@ -1,6 +1,8 @@
 # The LVT cells of the worst hold path at FF on the routed block go to SLVT: the launch flop and every cell of the
-# data path after it, so the data arrives earlier, while the clock paths stay as they are. The ECO stage's hold judgement must pass the block before the
-# swaps and fail on that endpoint after them, with the cells named as changed. Nothing is written.
+# data path after it, so the data arrives earlier, while the clock paths stay as they are. The ECO stage's hold
+# judgement must pass the block before the swaps and fail on that endpoint after them, with the cells named as
+# changed. Then flops that only load the endpoint's capture clock net go to SLVT, and the judgement must fail again.
+# Nothing is written.
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow load.tcl]
 source [file join $project_root flow timing.tcl]
 source [file join $project_root scripts hold_check.tcl]
@@ -25,6 +27,7 @@ set path_end [lindex [find_timing_paths -path_delay min -scenes ff -group_path_c
 set endpoint [get_full_name [get_property $path_end endpoint]]
 set slack [sta::time_sta_ui [$path_end slack]]
 set launch [[sta::sta_to_db_pin [get_property $path_end startpoint]] getInst]
+set capture [[sta::sta_to_db_pin [get_property $path_end endpoint]] getInst]
 set cells {}
 foreach pin [[$path_end path] pins] {
   set db_pin [sta::sta_to_db_pin $pin]
@@ -55,8 +58,8 @@ lassign [hold_judgement $reference $hold_floor $hold_tolerance $swapped {}] fail
 puts "eco-hold-fails: with the cells named as changed, [llength $failures] endpoints fail: [format_failures $failures]"
 set named 0
 foreach failure $failures {
-  lassign $failure scene pin was slack kind
-  if {$scene eq "ff" && $pin eq $endpoint && $kind eq "changed"} {
+  lassign $failure failed_scene failed_pin was now kind
+  if {$failed_scene eq "ff" && $failed_pin eq $endpoint && $kind eq "changed"} {
     set named 1
   }
 }
@@ -64,7 +67,39 @@ if {!$named} {
   error "eco-hold-fails: the judgement passes a swap that costs $endpoint [format %.2f [expr {$slack - $after}]] ps"
 }
 
-# the same swaps unnamed fail only by the tolerance
+# The path's cells go back to LVT, and the other LVT flops on the endpoint's capture clock net go to SLVT. None of
+# them lies on its paths, but they load the clock net, so the capture edge comes later.
+foreach name $swapped {
+  set inst [[ord::get_db_block] findInst $name]
+  $inst swapMaster [[ord::get_db] findMaster [string range [[$inst getMaster] getName] 0 end-2]L]
+}
+set loads {}
+foreach iterm [[[$capture findITerm CLK] getNet] getITerms] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {$inst eq $capture || ![$iterm isInputSignal] || ![string match *_ASAP7_75t_L $master]} continue
+  set twin [[ord::get_db] findMaster [string range $master 0 end-1]SL]
+  if {$twin eq "NULL"} continue
+  $inst swapMaster $twin
+  lappend loads [$inst getName]
+}
+set after [dict get [hold_endpoints $hold_floor ff] $endpoint]
+puts [format "eco-hold-fails: path cells back to LVT, %d flops on the capture clock net swapped, hold at FF %.3f -> %.3f ps" \
+  [llength $loads] $slack $after]
+lassign [hold_judgement $reference $hold_floor $hold_tolerance $loads {}] failures
+puts "eco-hold-fails: with the clock net's loads named as changed, [llength $failures] endpoints fail: [format_failures $failures]"
+set named 0
+foreach failure $failures {
+  lassign $failure failed_scene failed_pin was now kind
+  if {$failed_pin eq $endpoint && $kind eq "changed"} {
+    set named 1
+  }
+}
+if {$after < $slack - 0.01 && !$named} {
+  error "eco-hold-fails: the judgement passes loads on the capture clock net that cost $endpoint hold"
+}
+
+# the same flops unnamed fail only by the tolerance
 lassign [hold_judgement $reference $hold_floor $hold_tolerance {} {}] failures untouched_loss
 puts [format "eco-hold-fails: with nothing named, %d endpoints fail, largest loss %.2f ps against %.2f ps" \
   [llength $failures] $untouched_loss $hold_tolerance]

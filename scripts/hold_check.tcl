@@ -121,7 +121,7 @@ proc endpoint_cells {pin_name} {
 }
 
 # Hold after a change against its reference, at SS and FF. An endpoint under the floor with a changed cell, or
-# the driver of a net with new or changed wires, in its fan-in or its register's clock fan-in may lose nothing
+# the driver of a net with new or changed wires or a changed load, in its fan-in or clock paths may lose nothing
 # (0.01 ps, the slack's rounding). Any other endpoint under the floor may lose up to the tolerance, since the
 # detailed router also moves wires of nets that the change left alone and the extraction couples every net to its
 # neighbours. Returns the failures, each {scene pin before after changed|untouched}, and the largest loss of an
@@ -131,6 +131,18 @@ proc hold_judgement {reference floor tolerance cells nets} {
   set changed {}
   foreach name $cells {
     dict set changed $name 1
+  }
+
+  # a changed cell also loads the nets at its inputs (a clock net included), so their drivers count as changed
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![$iterm isOutputSignal]} {
+        lappend nets [$net getName]
+      }
+    }
   }
   foreach name $nets {
     set net [$block findNet $name]
