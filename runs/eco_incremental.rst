@@ -6,7 +6,7 @@ stage repairs timing on the extracted parasitics of the routed block (``9_eco_pl
 that the repair changed (``9_eco.odb``), the swap stage changes threshold voltages in place (``9_swap.odb``), and the
 fix stage strengthens the drivers of nets over the slew limit and routes their nets again (``9_fix.odb``). In
 release 1.1 the ECO stage took up every wire and routed the whole block again (6,426 s of its 8,623 s), and the fix
-stage took 3,418 s for one net. This record covers the changes at commits 26b9103 to f89ea38 of branch s16-post
+stage took 3,418 s for one net. This record covers the changes at commits 26b9103 to 3f1bf74 of branch s16-post
 (with the merge of the clock stage's branch at 0d1dbfa) and their runs on release 1.1's databases, each on three
 threads pinned to three cores that the machine's other work did not use. Release 1.1's figures are from its own
 build (8 threads).
@@ -201,18 +201,18 @@ The fix stage's handling of DRT-1231 is therefore unchecked.
 Hold judgement
 --------------
 
-The ECO stage judged hold at FF only, failed on any endpoint that lost 0.01 ps, and kept nothing for diagnosis.
-The detailed router also changes wires of nets that the ECO left alone, and the extraction couples every net to
-its neighbours, so an endpoint far from the change could stop a stage of several hours. The ECO and fix stages now
-judge hold at SS and FF after their extraction against the block before the stage, with the swap stage's floor
-(5.0 ps). An endpoint under the floor is judged strictly (a loss of 0.01 ps, the slack's rounding, fails it) when
-its data fan-in, up to the launching registers, or the clock path of any of those registers or of its own holds a
-changed cell or the driver of a net whose wires are new or changed. A changed cell also loads the nets at its
-inputs, so their drivers count as changed too. Every other endpoint under the floor may lose up to 0.5 ps. The 0.5 ps is stated, not measured, and the stage's summary prints the largest loss outside the change,
-so that the first complete run can confirm or replace it. The ECO's reference (every endpoint under 5.5 ps at SS
-and FF) and its list of changed cells are written by the repair step. A failed database is kept with its SPEF as
-``9_eco_failed.odb`` or ``9_fix_failed.odb``. The swap stage still judges its batches at FF, and its check of the
-whole stage now covers SS as well.
+The ECO stage judged hold at FF only, failed on any endpoint that lost 0.01 ps, and kept nothing for diagnosis. The
+detailed router also changes wires of nets that the ECO left alone, and the extraction couples every net to its
+neighbours, so an endpoint far from the change could stop a stage of several hours. The ECO and fix stages now judge
+hold at SS and FF after their extraction against the block before the stage, with the swap stage's floor (5.0 ps). An
+endpoint under the floor is judged strictly (a loss of 0.01 ps, the slack's rounding, fails it) when its data fan-in, up
+to the launching registers, or the clock path of any of those registers or of its own holds a changed cell or the driver
+of a net whose wires are new or changed. A changed cell also loads the nets at its inputs, so their drivers count as
+changed too. Every other endpoint under the floor may lose up to 0.5 ps. The 0.5 ps is stated, not measured, and the
+stage's summary prints the largest loss outside the change, so that the first complete run can confirm or replace it.
+The ECO's reference (every endpoint under 5.5 ps at SS and FF) and its list of changed cells are written by the repair
+step. A failed database is kept with its SPEF as ``9_eco_failed.odb`` or ``9_fix_failed.odb``. The swap stage still
+judges its batches at FF, and its check of the whole stage now covers SS as well.
 
 ``make eco-hold-fails`` reads 1.1's ``8_route.odb`` and ``8_route.spef`` and passes the unchanged block. It then
 sets the launch flop of the worst hold path at FF to SLVT and judges again. Next it returns that flop to LVT, sets
