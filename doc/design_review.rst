@@ -463,9 +463,14 @@ Findings of the sign-off runs
        its data rounds swapped 16 clock buffers without the clock trials' checks on hold and port registers; hold
        at FF ended at +0.21 ps.
      - medium (flow)
-     - Data rounds leave every cell that drives a clock net to the clock trials (cd0944b).
-     - runs/run9.rst: 2 clock buffers swapped, hold at FF +5.42 ps. Open: the hold floor guards only the swapped
-       cells' own hold paths; hold at FF fell to 3.92 ps in the first data round with nothing taken back.
+     - Data rounds leave every cell that drives a clock net to the clock trials (cd0944b). The stage's margins were
+       given to ``find_timing_paths`` in seconds, which it reads as ps, so the 5 ps hold floor acted as 0 ps: they
+       are in ps now, and every batch and clock trial is judged by a full hold analysis at FF, a failing batch being
+       retried in halves (26b9103). The check at the stage's end covers SS as well (04fd5e4).
+     - runs/run9.rst: 2 clock buffers swapped, hold at FF +5.42 ps. runs/eco_incremental.rst: on release 1.1's
+       9_eco.odb the stage now gives setup +5.02 ps at SS and hold +5.46 ps at FF, with 5 swaps taken back, and
+       ``make swap-hold-fails`` is rejected by the new judgement where the old one kept it. Open: batches are judged
+       at FF only, and the stage has not run since the clock stage's merge.
    * - 38
      - A detailed route of a few changed nets on the routed block stopped with DRT-1231 on a micro-cache flop's scan
        enable, a net that the stage had not touched. The error that the router returns to Tcl names only the
@@ -473,8 +478,11 @@ Findings of the sign-off runs
        look for the pin in the error and so never find it.
      - medium (flow)
      - The fix stage reads the pin from its own log, takes up that net's wires and routes again in the same session.
-     - runs/run9.rst: two rounds, 0 router violations. Open: the ECO stage's route rounds are unchanged and off by
-       default.
+       The ECO and fix stages now share one route procedure, which reads the pin from the router's output captured
+       in the session and routes again, for up to three pins (0226673). Nets of M2 pin bars that cross a router
+       worker's edge with their access point on one side are routed again beforehand (c5f31d9).
+     - runs/run9.rst: two rounds, 0 router violations. runs/eco_incremental.rst: the ECO's first iteration on release
+       1.1's data ran without DRT-1231. Open: the retry has not met a real DRT-1231, and no ECO route has finished.
    * - 39
      - ``+test=workload +seed=6`` and ``+seed=8`` failed with "workload mix: armed parity error never counted" on the
        bench of 37bbb89. The bench armed ``INJECT`` before its random mix and asked ``PARITY_ERRORS`` for at least
@@ -607,5 +615,12 @@ finding stands and is listed in the README.
        108,264 net names of release 1.1, so the nets of those violations were not found. The fix stage lost its
        DRT-1231 retry and had no hold judgement, and the ECO's judgement was at FF only, with no failing case.
      - high (flow)
-     - See runs/eco_incremental.rst for what is fixed.
-     - runs/eco_incremental.rst.
+     - Report lines are split on white space and each name is looked up as written, cell pins and ports give their
+       nets, and a round that takes up no net stops (0226673). The ECO and fix stages judge hold at SS and FF, strictly
+       for endpoints whose fan-in or clock paths hold a changed cell or a net with new wires and within 0.5 ps
+       elsewhere, and keep a failed database (04fd5e4, 3f1bf74). The repair step's SPEF and the hold reference are
+       stage inputs. The stages end with ``check_clock_cells``.
+     - ``make eco-route-fails`` finds the three nets of its report, and none with the former list parsing
+       (tests/cases/eco_report_list_parsing.patch). ``make eco-hold-fails`` fails on SLVT flops that cost hold at FF
+       (runs/eco_incremental.rst). Open: no ECO or fix run has finished with this code, and the 0.5 ps tolerance is
+       chosen, not measured.
