@@ -372,3 +372,12 @@ runs are told in history.rst.
      - -
      - -
      - 16,128
+   * - swap stage with full hold judgement on release 1.1's 9_eco.odb (eco_incremental.rst)
+     - 26b9103
+     - swap
+     - +5.02 ps (flow extraction)
+     - 0
+     - +5.46 ps
+     - -
+     - -
+     - -
