@@ -23,7 +23,7 @@ on the same build, at 27ef4a2 with that run's runs/signoff.csv, gave SIGNOFF PAS
 check among them (runs/release11.rst). It builds from its tag.
 
 Release 1.2 is in progress on main and is not signed off. Its aim is timing margin from the causes that release 1.1's
-database shows (runs/release11_open_items.txt). In so far:
+database shows (runs/release11_open_items.txt). So far it holds:
 
 - the tracker's free-entry ranking as a parallel prefix, and a copy of the miss page for each group of four entries,
   proven equal to release 1.1's tracker (runs/tracker_copies.rst);
