@@ -522,7 +522,7 @@ Reading of the release 1.2 changes
 ----------------------------------
 
 The clock stage, the tracker's page copies and the post-route stages of release 1.2 were read against the
-specification, the plan and the sign-off rules by a reviewer that did not write them, with small checks on the
+specification, the plan and the sign-off rules in a reading separate from their writing, with small checks on the
 release 1.1 database and on experiment databases of the clock stage. Rows 40 and 41 record the causes that the
 changes address. The others are the reading's findings, with the fix made so far. Where a row says open, the
 finding stands and is listed in the README.
