@@ -75,11 +75,16 @@ proc join_region_cells {} {
   return $joined
 }
 
+# The legalizer's default reach of 500 sites and 100 rows found no site for one of 3,832 hold buffers of the clock
+# stage (run11, DPL-0036), and for two tracker flops in global placement, so every legalization may reach 100 um.
 rename detailed_placement tool_detailed_placement
 proc detailed_placement {args} {
   set joined [join_region_cells]
   if {$joined} {
     puts "region: $joined cells inside a region joined its group"
+  }
+  if {"-max_displacement" ni $args} {
+    lappend args -max_displacement {100 100}
   }
   tool_detailed_placement {*}$args
 }
