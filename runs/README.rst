@@ -381,3 +381,12 @@ runs are told in history.rst.
      - -
      - -
      - -
+   * - run11: the clock stage on the M5 clock estimate (run10.rst)
+     - b31e3dc (flow), 6fb8ccd (tracker)
+     - clock tree repair, stopped in legalization (DPL-0036, one hold buffer)
+     - +5.51 ps (placement estimate, after repair)
+     - 0
+     - +10.01 ps
+     - -
+     - -
+     - -

@@ -1,5 +1,5 @@
-run10: one clock tree, the tracker's page copies and the fitted wire RC
-======================================================================
+run10 and run11: one clock tree, the tracker's page copies and the fitted wire RC
+=================================================================================
 
 run10 is the first flow run of release 1.2's changes: the tracker with its page copies and parallel ranking
 (s16-tracker at 6fb8ccd, runs/tracker_copies.rst), the wire RC fitted to release 1.1's extraction (flow/rc.tcl,
@@ -142,9 +142,31 @@ release 1.1), everything else as committed:
      - 321/148, 54/93, 74/0
 
 On the M5 estimate the alignment converges and the port registers meet the 30 ps aim on the estimate, so the stage
-builds the tree on it again (commit b31e3dc). Setup before repair is still 50 ps worse than release 1.1's. Whether
-the repair and global route recover it is the question of run11, which was started from run10's placement with that
-stage.
+builds the tree on it again (commit b31e3dc). Setup before repair is still 50 ps worse than release 1.1's.
+
+run11 ran the clock stage of b31e3dc, repair included, from run10's placement on eight threads (``make groute`` in
+run10's build folder, whose other inputs were unchanged). The repair met its margins, with fewer hold buffers than
+release 1.1's clock stage needed, but the legalization after it found no site for one hold buffer at the
+legalizer's default reach, and the stage stopped (DPL-0036 on ``hold46981``, 70 minutes in):
+
+.. list-table:: clock stage repair (flow SDC, placement estimate)
+   :header-rows: 1
+
+   * - point
+     - release 1.1
+     - run11
+   * - setup at SS before and after repair
+     - -89.20 ps, +5.02 ps
+     - -139.46 ps, +5.51 ps
+   * - setup repair: endpoints, resized, buffers, cloned
+     - -, 237, 130, 1
+     - 532, 138, 149, 1
+   * - hold endpoints, hold buffers, hold after repair
+     - -, 5,989, +10.00 ps
+     - 2,863, 3,832, +10.01 ps
+
+Every legalization may now reach 100 um (commit 4024f64), as global placement already did. The clock stage has not
+been run again with it, so global route has still not run on release 1.2.
 
 Experiments on release 1.1's placement
 --------------------------------------
