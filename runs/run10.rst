@@ -159,10 +159,10 @@ legalizer's default reach, and the stage stopped (DPL-0036 on ``hold46981``, 70 
      - -89.20 ps, +5.02 ps
      - -139.46 ps, +5.51 ps
    * - setup repair: endpoints, resized, buffers, cloned
-     - -, 237, 130, 1
+     - 539, 237, 130, 1
      - 532, 138, 149, 1
    * - hold endpoints, hold buffers, hold after repair
-     - -, 5,989, +10.00 ps
+     - 3,248, 5,989, +10.00 ps
      - 2,863, 3,832, +10.01 ps
 
 Every legalization may now reach 100 um (commit 4024f64), as global placement already did. The clock stage has not
