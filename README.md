@@ -79,8 +79,9 @@ runs/release11_open_items.txt), and where release 1.2 stands on it:
 
 - the clock tree parts at the clock port, with no common cell after the port (6,607 free registers at 429.0 ps and
   9,104 gated at 443.1 ps). Release 1.2's one tree has a single root cell at the port and gave the worst path 19.11 ps
-  of reconvergence credit on its placement, but setup before repair is -139.5 ps against release 1.1's -89.2 ps, and
-  no routed run has it yet (runs/run10.rst);
+  of reconvergence credit on its placement. Setup before repair is -139.5 ps against release 1.1's -89.2 ps; the
+  stage's repair reached +5.5 ps on the placement estimate with 3,832 hold buffers (release 1.1: 5,989), then stopped
+  on one hold buffer that the legalizer could not reach (run11), so no routed run has the tree yet (runs/run10.rst);
 - the port registers, 57.8 ps from the mean arrival at SS (release 1.2's aim: 30 ps). Release 1.2's tree gives 28.0 ps
   at SS and 25.8 ps at FF on the placement estimate; the routed figure is still to come (doc/design_review.rst,
   row 43);
