@@ -137,6 +137,9 @@ CI times
    * - 0bddb40 (with the post-route stages' review fixes)
      - 1,069 s
      - 7, beside run11's clock stage on the other eight
+   * - fe80cd9 (legalization reach of 100 um)
+     - 854 s
+     - 15
 
 The critical path is synthesis (303 to 347 s), floorplan, grid and scan (267 s), global placement (to 767 to 876 s
 from the start) and the early sign-off run (148 to 218 s). The function step (580 s) and the scan flushes run beside

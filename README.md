@@ -108,6 +108,6 @@ Icarus Verilog, KLayout, Python 3, Tcl and Debian's `rumur` (for `make model`).
 This runs `make ci`: the bench, coverage and mutants through the sign-off command, the flow through global placement
 on 8 threads, the floorplan and memory checks, an early sign-off run on the placed database, and the scan flush,
 four-state reset check and SLVT share, each with a bad-input run, side by side on at most 15 threads. A clean clone
-of 0c5087f took 950 s on this 15-core machine (13 of 13 passed). `make signoff` builds everything from a clean checkout to GDS and the
+of fe80cd9 took 854 s on this 15-core machine (13 of 13 passed). `make signoff` builds everything from a clean checkout to GDS and the
 views, runs the sign-off command and the own checks, and keeps a stage whose inputs are unchanged. The history of
 runs, releases and CI times is in runs/history.rst.
