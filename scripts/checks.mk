@@ -161,12 +161,16 @@ calibrate-rc-fails:
 	@echo "calibrate-rc-fails: the fit and the dump stopped as they should"
 
 # tracker against the released one: every register, named signal and output proven equal, and every group
-# copy of the miss page proven equal to the released miss page register and clocked like it
+# copy of the miss page proven equal to the released miss page register and clocked like it. The released
+# tracker gets the reservation mend first (a reserved lookup that hits in a bank ends its reservation), the
+# one change of behaviour since the release.
 TRACKER_EQUIV_REFERENCE := 6d91510
+TRACKER_EQUIV_MEND := scripts/tracker_reference_mend.patch
 TRACKER_EQUIV_BUILD := $(CHECKS_BUILD)/tracker_equiv
 tracker_equiv = timeout 1800 yosys -q -l $(1)/yosys.log -c scripts/tracker_equiv.tcl
-tracker_reference = git show $(TRACKER_EQUIV_REFERENCE):rtl/tlb_tracker.sv \
-  | sed 's/^module tlb_tracker (/module tlb_tracker_reference (/' > $(1)/tlb_tracker_reference.sv
+tracker_reference = git show $(TRACKER_EQUIV_REFERENCE):rtl/tlb_tracker.sv > $(1)/tlb_tracker_mended.sv && \
+  patch -s $(1)/tlb_tracker_mended.sv $(TRACKER_EQUIV_MEND) && \
+  sed 's/^module tlb_tracker (/module tlb_tracker_reference (/' $(1)/tlb_tracker_mended.sv > $(1)/tlb_tracker_reference.sv
 
 .PHONY: tracker-equiv tracker-equiv-fails tracker-equiv-fails-copy tracker-equiv-fails-enable \
   tracker-equiv-fails-clock tracker-equiv-fails-edge tracker-equiv-fails-reset tracker-equiv-fails-init \
