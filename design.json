@@ -71,7 +71,8 @@
       "+test=reset_transfer",
       "+test=stress +seed=1",
       "+test=stress +seed=2",
-      "+test=directed"
+      "+test=directed",
+      "+test=reservation"
     ],
     "timescale": "1ns/1ps"
   },
