@@ -517,8 +517,10 @@ proc align_clock_leaves {scene tolerance rounds} {
     foreach pin [clock_pins_of [all_registers -clock clk -edge_triggered]] {
       dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] [clock_arrival $pin $scene]
     }
-    set delayed 0
-    set lifted 0
+    # Every move is chosen first and the lifts are made last. A lift is a database edit, which leaves its nets
+    # in the estimator's set of invalid nets, and an insert_buffer after it stops with EST-0104 (run12).
+    set delays {}
+    set lifts {}
     dict for {net times} $leaves {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
@@ -530,21 +532,30 @@ proc align_clock_leaves {scene tolerance rounds} {
       }
       set off [expr {[lindex [statistics $times] 0] - $target}]
       if {$off < -$tolerance} {
-        lassign [$input getAvgXY] found x y
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [iterm_pin $input]] \
-          -location [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]] \
-          -buffer_name clkleaf_delay_${round}_$delayed -net_name clkleaf_delay_net_${round}_$delayed
-        [$input getNet] setSigType CLOCK
-        incr delayed
+        lappend delays $input
       } elseif {$off > $tolerance} {
         set at_input [clock_arrival [iterm_pin $input] $scene]
         set upper [clock_net_nearest $input [expr {$at_input - $off}] $scene]
         if {$upper ne [$input getNet]} {
-          $input disconnect
-          $input connect $upper
-          incr lifted
+          lappend lifts $input $upper
         }
       }
+    }
+
+    set delayed 0
+    foreach input $delays {
+      lassign [$input getAvgXY] found x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [iterm_pin $input]] \
+        -location [list [expr {double($x) / $dbu - 1.0}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkleaf_delay_${round}_$delayed -net_name clkleaf_delay_net_${round}_$delayed
+      [$input getNet] setSigType CLOCK
+      incr delayed
+    }
+    set lifted 0
+    foreach {input upper} $lifts {
+      $input disconnect
+      $input connect $upper
+      incr lifted
     }
     detailed_placement
     puts [format "clock leaves: round %d at %s, %d delayed, %d lifted" $round $scene $delayed $lifted]
