@@ -71,8 +71,7 @@
       "+test=reset_transfer",
       "+test=stress +seed=1",
       "+test=stress +seed=2",
-      "+test=directed",
-      "+test=reservation"
+      "+test=directed"
     ],
     "timescale": "1ns/1ps"
   },

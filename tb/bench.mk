@@ -6,8 +6,7 @@ BENCH_RTL := rtl/tlb_pkg.sv $(filter-out rtl/tlb_pkg.sv,$(sort $(wildcard rtl/*.
 BENCH_TB := tb/tlb_ref_model.sv tb/tlb_bench_pkg.sv tb/tlb_engine_agent.sv tb/tlb_walker_model.sv \
             tb/tlb_walk_checker.sv tb/tlb_inval_host.sv tb/tlb_reg_host.sv tb/tlb_bus_agent.sv tb/pokhara_tlb_tb.sv
 BENCH_CELLS := tb/cells/ICGx1_ASAP7_75t_L.v
-BENCH_RUNS := latency workload walks invalidation micro parity registers resets reset_transfer stress_1 stress_2 directed \
-              reservation
+BENCH_RUNS := latency workload walks invalidation micro parity registers resets reset_transfer stress_1 stress_2 directed
 
 # the kit's macro model ORs each write into the old word, so the bench uses a copy that overwrites
 BENCH_RAM := $(BENCH_DIR)/fakeram_256x128.v
@@ -38,6 +37,7 @@ bench_args_reset_transfer := +test=reset_transfer
 bench_args_stress_1 := +test=stress +seed=1
 bench_args_stress_2 := +test=stress +seed=2
 bench_args_directed := +test=directed
+# the reservation case alone, also the last case of the directed run
 bench_args_reservation := +test=reservation
 
 # a run passes when it exits cleanly and its last line before the simulator's report is BENCH PASS

@@ -4399,6 +4399,18 @@ module pokhara_tlb_tb;
     test_turn_on_hits(1'b0);
     test_turn_on_hits(1'b1);
     test_turn_on_bank_hit();
+    test_reservation_after_reset();
+  endtask
+
+  // the reservation case starts from a joint reset, as after power-on
+  task automatic test_reservation_after_reset();
+    logic [2:0] run_cluster;
+
+    run_cluster = cluster;
+    both_resets(RST_MIN_CYCLES, REG_RST_MIN_CYCLES);
+    after_reset();
+    set_cluster(run_cluster);
+    test_reservation();
   endtask
 
   // run
