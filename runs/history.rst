@@ -140,6 +140,9 @@ CI times
    * - fe80cd9 (legalization reach of 100 um)
      - 854 s
      - 15
+   * - 11ca15b (reservation mend, shift mode with scan_en free, reservation case in the directed run)
+     - 892 s
+     - 5, beside run12's clock stage on the other eight
 
 The critical path is synthesis (303 to 347 s), floorplan, grid and scan (267 s), global placement (to 767 to 876 s
 from the start) and the early sign-off run (148 to 218 s). The function step (580 s) and the scan flushes run beside
