@@ -390,3 +390,21 @@ runs are told in history.rst.
      - -
      - -
      - -
+   * - run12: the reservation mend on the 1.2 flow (run12.rst)
+     - d3e6cff, d339911 (clock stage)
+     - global route, stopped: 773 gcells of overflow after twenty extra iterations in a separate route
+     - +2.95 ps (placement estimate, clock stage after repair)
+     - 0
+     - +6.93 ps
+     - 2,932 (five extra iterations, stage settings)
+     - -
+     - 16,456
+   * - release 1.1.1: clean-clone ``make signoff`` of the branch release-1.1
+     - 3d40d17
+     - running
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

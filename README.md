@@ -17,30 +17,48 @@ north band, and the two bus stages (dark green) in the west and east columns.
 
 ## Status
 
-Release 1.1 is signed off and tagged. `make signoff SIGNOFF_JOBS=8` in a clean clone of 20bd36b gave SIGNOFF PASS (28
-groups passed) and the project's own checks after it passed 7 of 7; `signoff run signoff/pokhara_tlb.toml --release`
-on the same build, at 27ef4a2 with that run's runs/signoff.csv, gave SIGNOFF PASS with 29 groups passed, the record
-check among them (runs/release11.rst). It builds from its tag.
+Release 1.1 passed the sign-off command and is tagged. `make signoff SIGNOFF_JOBS=8` in a clean clone of 20bd36b gave
+SIGNOFF PASS (28 groups passed) and the project's own checks after it passed 7 of 7; `signoff run
+signoff/pokhara_tlb.toml --release` on the same build, at 27ef4a2 with that run's runs/signoff.csv, gave SIGNOFF PASS
+with 29 groups passed, the record check among them (runs/release11.rst). It builds from its commit, 6d91510.
 
-Release 1.2 is in progress on main and is not signed off. Its aim is timing margin from the causes that release 1.1's
+Release 1.1 has two faults, both mended on main and on the branch release-1.1:
+
+- a reserved miss that hits in a bank kept the tracker's reservation, and no other miss could take a freed entry
+  again, so the block hung after the shared cache was enabled again while the tracker was full. The reservation and
+  its turn now end whenever the reserved lookup stops needing an entry, a bank hit included (Interface, Walks). The
+  directed run's last case builds the hang, once after a `CTRL` write and once after a register-port reset, and
+  `make bench-reservation-fails` shows it failing on release 1.1's tracker;
+- its shift mode held `scan_en` at 1, and OpenSTA passes no edge through a clock gate whose test enable is held high,
+  so its sign-off timed neither the 9,104 registers behind the clock gates nor the scan-enable tree. The shift mode
+  now leaves `scan_en` free (runs/run12.rst, Shift mode).
+
+Release 1.1.1 is release 1.1 with these two changes alone, laid out again from synthesis with release 1.1's flow on
+the branch release-1.1 (3d40d17). Its clean-clone `make signoff SIGNOFF_JOBS=8` is running and has not yet
+reached sign-off, so release 1.1.1 is not signed off.
+
+Release 1.2 on main is not signed off and is on hold. Its aim is timing margin from the causes that release 1.1's
 database shows (runs/release11_open_items.txt). So far it holds:
 
 - the tracker's free-entry ranking as a parallel prefix, and a copy of the miss page for each group of four entries,
-  proven equal to release 1.1's tracker (runs/tracker_copies.rst);
+  proven equal to release 1.1's tracker with the reservation mend (`make tracker-equiv`, runs/tracker_copies.rst);
 - the wire RC of the placement and global-route estimates fitted to release 1.1's extraction (runs/calibration.rst);
 - the outline and macro row held at release 1.1's, and the tracker placed as one region in the north band;
 - a clock stage that builds one tree for each clock from a root cell at the port, with the gates lifted up the shared
-  trunk, and holds the tree from later repair (runs/run10.rst; not yet in a routed run);
+  trunk, and holds the tree from later repair (runs/run10.rst, runs/run12.rst);
 - post-route stages that route only the nets they change and judge swaps by a full hold analysis
   (runs/eco_incremental.rst).
 
-No flow run of main has passed the clock stage, so main's `make signoff` is not expected to pass.
+run12, the mend on this flow, passed the clock stage (+2.95 ps setup at SS, +6.93 ps hold at FF on the placement
+estimate) but its global route did not converge: 773 gcells of overflow after twenty extra iterations, at the macro
+edges beside the channels (runs/run12.rst). Main's `make signoff` therefore stops in global route.
 
 ## Targets and results
 
 Every figure comes from the sign-off command's run within release 1.1's clean-checkout `make signoff` of 20bd36b
 (runs/release11.rst) unless the last column names another run; the `--release` run of 27ef4a2 gave every figure
-again. Paths through the macros rest on
+again. Its shift-mode figures leave out the registers behind the clock gates and the scan-enable tree, which that
+sign-off did not time. Paths through the macros rest on
 the memory's typical-only view with a 10% derate, so those figures are estimates.
 
 | target | specification | measured | run |
@@ -68,8 +86,16 @@ the closure was reached.
 
 ## Closed and open
 
+Open in release 1.1.1: the layout and its sign-off run (the clean-clone `make signoff` of 3d40d17 is running), and so
+every figure of the table above for the mended design. On the 1.2 flow's clock-stage database the hold from `scan_en`
+into a late tracker flop read -2.2 ps at FF on a placement estimate (runs/run12.rst), so the shift mode's hold is the
+first figure to read in that run. The reservation case's check that the retried miss, and not the port's younger
+miss, holds the reservation is indirect: the bench cannot see the reservation, and the case would pass without
+building it if the port's retry timing changed.
+
 Closed in release 1.1: the specification and interface (doc/), the RTL at full size, the protocol models (`make model`), the
-testbench with twelve runs, coverage and mutants, both modes' constraints, the flow from synthesis to GDS with the
+testbench with twelve runs, coverage and mutants, both modes' constraints (the shift mode without the gated registers, mended
+since), the flow from synthesis to GDS with the
 ECO, swap and fix stages, the hand-off views with their read-back, and the project's own checks (scan flush, four-state
 reset check, SLVT share, floorplan, static drop set-up, memories), each seen to fail on a bad input. signoff/pending
 is empty.
