@@ -852,9 +852,9 @@ Before the turns, the scalarset pages and the fourth page, the pipeline model re
 120 s.
 
 A turn without a reservation also ends at the first bank result of its port once that port holds no refused
-lookup (``HIT_ENDS_TURN``, review table row 30). The model checks it, and with the rule off it fails after 31 cycles:
+lookup (``HIT_ENDS_TURN``, review table row 30). The model checks it, and with the rule off and the enable held set it fails after 31 cycles:
 port 1's refused miss of page 3 is retried while port 0's walk of that page fills, then hits, and port 1's turn runs
-on. With the rule, ``pipeline`` reached 357,272 states in 113 s and ``pipeline-passes`` 3,546,271 states in 275 s, on
+on. With the enable input the shortest counterexample takes 26 cycles and uses one clear. With the rule, ``pipeline`` reached 357,272 states in 113 s and ``pipeline-passes`` 3,546,271 states in 275 s, on
 a loaded machine and close to the five-minute limit.
 
 A port's record is cleared when one of its lookups takes an entry, merges or hits in a bank, and a port that did so
