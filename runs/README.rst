@@ -399,12 +399,12 @@ runs are told in history.rst.
      - 2,932 (five extra iterations, stage settings)
      - -
      - 16,456
-   * - release 1.1.1: clean-clone ``make signoff`` of the branch release-1.1
+   * - release 1.1.1: clean-clone ``make signoff`` of the branch release-1.1 (its runs/release111.rst)
      - 3d40d17
-     - running
+     - clock stage done, global route running
+     - -36.34 ps (placement estimate, clock stage after repair)
+     - -3,739.7 ps
+     - +9.74 ps
      - -
      - -
-     - -
-     - -
-     - -
-     - -
+     - 15,551
