@@ -401,10 +401,10 @@ runs are told in history.rst.
      - 16,456
    * - release 1.1.1: clean-clone ``make signoff`` of the branch release-1.1 (its runs/release111.rst)
      - 3d40d17
-     - clock stage done, global route running
-     - -36.34 ps (placement estimate, clock stage after repair)
-     - -3,739.7 ps
-     - +9.74 ps
+     - global route done, detailed route running
+     - -31.19 ps (global-route estimate after repair)
+     - -1,603.6 ps
+     - +6.06 ps
+     - 0
      - -
-     - -
-     - 15,551
+     - 15,972
