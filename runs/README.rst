@@ -401,10 +401,10 @@ runs are told in history.rst.
      - 16,456
    * - release 1.1.1: clean-clone ``make signoff`` of the branch release-1.1 (its runs/release111.rst)
      - 3d40d17
-     - global route done, detailed route running
-     - -31.19 ps (global-route estimate after repair)
-     - -1,603.6 ps
-     - +6.06 ps
-     - 0
-     - -
+     - detailed route done, ECO stage running
+     - -109.97 ps (extracted, after detailed route)
+     - -40,439.8 ps
+     - -6.55 ps
+     - 0 (global route)
+     - 0 router violations
      - 15,972
