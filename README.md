@@ -34,8 +34,10 @@ Release 1.1 has two faults, both mended on main and on the branch release-1.1:
   now leaves `scan_en` free (runs/run12.rst, Shift mode).
 
 Release 1.1.1 is release 1.1 with these two changes alone, laid out again from synthesis with release 1.1's flow on
-the branch release-1.1 (3d40d17). Its clean-clone `make signoff SIGNOFF_JOBS=8` is running and has not yet
-reached sign-off, so release 1.1.1 is not signed off.
+the branch release-1.1 (3d40d17). Its clean-clone `make signoff SIGNOFF_JOBS=8` ran through detailed route, with
+0 router violations and -109.97 ps of setup at SS and -6.55 ps of hold at FF on the extraction (release 1.1: -85.41
+and -14.80 ps), and stopped as the ECO stage began. Release 1.1.1 is not signed off (the branch's
+runs/release111.rst).
 
 Release 1.2 on main is not signed off and is on hold. Its aim is timing margin from the causes that release 1.1's
 database shows (runs/release11_open_items.txt). So far it holds:
@@ -86,7 +88,7 @@ the closure was reached.
 
 ## Closed and open
 
-Open in release 1.1.1: the layout and its sign-off run (the clean-clone `make signoff` of 3d40d17 is running), and so
+Open in release 1.1.1: the ECO, swap, fix, final and views stages and the sign-off run, and so
 every figure of the table above for the mended design. On the 1.2 flow's clock-stage database the hold from `scan_en`
 into a late tracker flop read -2.2 ps at FF on a placement estimate (runs/run12.rst), so the shift mode's hold is the
 first figure to read in that run. The reservation case's check that the retried miss, and not the port's younger
