@@ -33,11 +33,15 @@ Release 1.1 has two faults, both mended on main and on the branch release-1.1:
   so its sign-off timed neither the 9,104 registers behind the clock gates nor the scan-enable tree. The shift mode
   now leaves `scan_en` free (runs/run12.rst, Shift mode).
 
-Release 1.1.1 is release 1.1 with these two changes alone, laid out again from synthesis with release 1.1's flow on
-the branch release-1.1 (3d40d17). Its clean-clone `make signoff SIGNOFF_JOBS=8` ran through detailed route, with
-0 router violations and -109.97 ps of setup at SS and -6.55 ps of hold at FF on the extraction (release 1.1: -85.41
-and -14.80 ps), and stopped as the ECO stage began. Release 1.1.1 is not signed off (the branch's
-runs/release111.rst).
+Release 1.1.1 is release 1.1 with these two changes alone, laid out again from synthesis on the branch
+release-1.1 (design and constraints of 3d40d17). Its first clean-clone `make signoff SIGNOFF_JOBS=8` reached the ECO
+stage, and its build was lost with its machine. A second clean clone repeated the first's figures through detailed
+route, with global route and the stages after it on 14 threads (2ac76fe): 0 router violations, -109.97 ps of setup
+at SS and -6.55 ps of hold at FF on the extraction (release 1.1: -85.41 and -14.80 ps), and a routed database equal
+byte for byte to the first run's. Its ECO repair stopped on GRT-0703 in buffer removal, which the ECO repair leaves
+out again at f1ca743; with that, the repair step ended at -53.74 ps of setup at SS on mixed parasitics. The reroute,
+the swap, fix, final and views stages, the sign-off run and the own checks have not run to their end, so release
+1.1.1 is not signed off (the branch's runs/release111.rst).
 
 Release 1.2 on main is not signed off and is on hold. Its aim is timing margin from the causes that release 1.1's
 database shows (runs/release11_open_items.txt). So far it holds:
@@ -88,8 +92,9 @@ the closure was reached.
 
 ## Closed and open
 
-Open in release 1.1.1: the ECO, swap, fix, final and views stages and the sign-off run, and so
-every figure of the table above for the mended design. On the 1.2 flow's clock-stage database the hold from `scan_en`
+Open in release 1.1.1: the ECO stage's reroute, the swap, fix, final and views stages and the sign-off run, and so
+every figure of the table above for the mended design. Setup at SS is the likely miss: the ECO repair step ended at
+-53.74 ps on mixed parasitics, where release 1.1's swap stage closed -28.86 ps after its ECO. On the 1.2 flow's clock-stage database the hold from `scan_en`
 into a late tracker flop read -2.2 ps at FF on a placement estimate (runs/run12.rst), so the shift mode's hold is the
 first figure to read in that run. The reservation case's check that the retried miss, and not the port's younger
 miss, holds the reservation is indirect: the bench cannot see the reservation, and the case would pass without
