@@ -39,9 +39,10 @@ stage, and its build was lost with its machine. A second clean clone repeated th
 route, with global route and the stages after it on 14 threads (2ac76fe): 0 router violations, -109.97 ps of setup
 at SS and -6.55 ps of hold at FF on the extraction (release 1.1: -85.41 and -14.80 ps), and a routed database equal
 byte for byte to the first run's. Its ECO repair stopped on GRT-0703 in buffer removal, which the ECO repair leaves
-out again at f1ca743; with that, the repair step ended at -53.74 ps of setup at SS on mixed parasitics. The reroute,
-the swap, fix, final and views stages, the sign-off run and the own checks have not run to their end, so release
-1.1.1 is not signed off (the branch's runs/release111.rst).
+out again at f1ca743; with that, the repair step ended at -53.74 ps of setup at SS on mixed parasitics, and after
+the reroute (0 router violations) the extraction read -95.97 ps of setup at SS and +7.87 ps of hold at FF (release
+1.1 after its ECO: -28.86 ps and +7.07 ps). The swap, fix, final and views stages, the sign-off run and the own
+checks have not run to their end, so release 1.1.1 is not signed off (the branch's runs/release111.rst).
 
 Release 1.2 on main is not signed off and is on hold. Its aim is timing margin from the causes that release 1.1's
 database shows (runs/release11_open_items.txt). So far it holds:
@@ -93,8 +94,9 @@ the closure was reached.
 ## Closed and open
 
 Open in release 1.1.1: the ECO stage's reroute, the swap, fix, final and views stages and the sign-off run, and so
-every figure of the table above for the mended design. Setup at SS is the likely miss: the ECO repair step ended at
--53.74 ps on mixed parasitics, where release 1.1's swap stage closed -28.86 ps after its ECO. On the 1.2 flow's clock-stage database the hold from `scan_en`
+every figure of the table above for the mended design. Setup at SS misses: -95.97 ps after the ECO stage, in the
+tracker's allocation paths into the entry registers, where release 1.1's swap stage closed -28.86 ps. Its cause has
+not been read from the paths yet. On the 1.2 flow's clock-stage database the hold from `scan_en`
 into a late tracker flop read -2.2 ps at FF on a placement estimate (runs/run12.rst), so the shift mode's hold is the
 first figure to read in that run. The reservation case's check that the retried miss, and not the port's younger
 miss, holds the reservation is indirect: the bench cannot see the reservation, and the case would pass without
