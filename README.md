@@ -95,8 +95,10 @@ the closure was reached.
 
 Open in release 1.1.1: the ECO stage's reroute, the swap, fix, final and views stages and the sign-off run, and so
 every figure of the table above for the mended design. Setup at SS misses: -95.97 ps after the ECO stage, in the
-tracker's allocation paths into the entry registers, where release 1.1's swap stage closed -28.86 ps. Its cause has
-not been read from the paths yet. On the 1.2 flow's clock-stage database the hold from `scan_en`
+tracker's allocation paths into the entry registers, where release 1.1's swap stage closed -28.86 ps. The worst path
+spends about 400 ps spreading one miss-page register over the sixteen entries (six buffers, two wires of 121 and
+139 ps), which buffers and threshold-voltage swaps cannot take out; release 1.2's copy of the miss page for each
+group of four entries addresses that path and is not in release 1.1.1 (the branch's runs/release111.rst). On the 1.2 flow's clock-stage database the hold from `scan_en`
 into a late tracker flop read -2.2 ps at FF on a placement estimate (runs/run12.rst), so the shift mode's hold is the
 first figure to read in that run. The reservation case's check that the retried miss, and not the port's younger
 miss, holds the reservation is indirect: the bench cannot see the reservation, and the case would pass without
