@@ -401,7 +401,7 @@ runs are told in history.rst.
      - 16,456
    * - release 1.1.1: clean-clone ``make signoff`` of the branch release-1.1 (its runs/release111.rst)
      - 3d40d17 (design), f1ca743 (flow: 14 threads from global route, ECO repair without buffer removal)
-     - detailed route done twice to the same database; ECO stage done (-95.97 ps setup at SS and +7.87 ps hold at FF extracted, 0 router violations), swap stage running
+     - detailed route done twice to the same database; ECO stage done (-95.97 ps setup at SS and +7.87 ps hold at FF extracted, 0 router violations), swap stage at -5.32 ps setup at SS and running
      - -109.97 ps (extracted, after detailed route)
      - -40,439.8 ps
      - -6.55 ps

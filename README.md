@@ -41,8 +41,8 @@ at SS and -6.55 ps of hold at FF on the extraction (release 1.1: -85.41 and -14.
 byte for byte to the first run's. Its ECO repair stopped on GRT-0703 in buffer removal, which the ECO repair leaves
 out again at f1ca743; with that, the repair step ended at -53.74 ps of setup at SS on mixed parasitics, and after
 the reroute (0 router violations) the extraction read -95.97 ps of setup at SS and +7.87 ps of hold at FF (release
-1.1 after its ECO: -28.86 ps and +7.07 ps). The swap, fix, final and views stages, the sign-off run and the own
-checks have not run to their end, so release 1.1.1 is not signed off (the branch's runs/release111.rst).
+1.1 after its ECO: -28.86 ps and +7.07 ps). The swap stage had reached -5.32 ps at SS when last read, still running;
+the swap, fix, final and views stages, the sign-off run and the own checks have not run to their end, so release 1.1.1 is not signed off (the branch's runs/release111.rst).
 
 Release 1.2 on main is not signed off and is on hold. Its aim is timing margin from the causes that release 1.1's
 database shows (runs/release11_open_items.txt). So far it holds:
@@ -94,11 +94,9 @@ the closure was reached.
 ## Closed and open
 
 Open in release 1.1.1: the ECO stage's reroute, the swap, fix, final and views stages and the sign-off run, and so
-every figure of the table above for the mended design. Setup at SS misses: -95.97 ps after the ECO stage, in the
-tracker's allocation paths into the entry registers, where release 1.1's swap stage closed -28.86 ps. The worst path
-spends about 400 ps spreading one miss-page register over the sixteen entries (six buffers, two wires of 121 and
-139 ps), which buffers and threshold-voltage swaps cannot take out; release 1.2's copy of the miss page for each
-group of four entries addresses that path and is not in release 1.1.1 (the branch's runs/release111.rst). On the 1.2 flow's clock-stage database the hold from `scan_en`
+every figure of the table above for the mended design. Setup at SS is the figure to watch: -95.97 ps after the ECO
+stage, in the tracker's allocation paths into the entry registers, and -5.32 ps while the swap stage was still
+running, after its clock-buffer swaps moved the miss registers' launch earlier (the branch's runs/release111.rst). On the 1.2 flow's clock-stage database the hold from `scan_en`
 into a late tracker flop read -2.2 ps at FF on a placement estimate (runs/run12.rst), so the shift mode's hold is the
 first figure to read in that run. The reservation case's check that the retried miss, and not the port's younger
 miss, holds the reservation is indirect: the bench cannot see the reservation, and the case would pass without
