@@ -108,10 +108,10 @@ Plan review
        shift mode's 40% input delay on both. The sign-off func mode holds both at 0. The shift mode holds
        ``test_mode`` at 1 and leaves ``scan_en`` free, so it times the gated registers and the scan-enable tree into
        every scan flop and clock gate. Chains are stitched in gate-group order.
-     - ``scripts/probes/shift_timing.tcl`` on run12's placed database (runs/run12.rst): with ``scan_en`` held, 144 of
+     - ``scripts/probes/shift_timing.tcl`` on a placed database (runs/shift_probe.rst): with ``scan_en`` held, 144 of
        the 18,208 D and SI pins of the gated scan flops have a setup check and none a hold check; with it free, all
-       have both, and paths from ``scan_en`` are timed. The shift mode of a sign-off run on a routed database with
-       the change has not been run yet.
+       have both, and paths from ``scan_en`` are timed. The sign-off run of release 1.1.1 times the shift mode at SS
+       and FF.
    * - 12
      - Random pages cannot show four shared lookups a cycle. A miss that loses arbitration holds the port's later
        misses, which gives about 3.4 a cycle.
@@ -467,14 +467,9 @@ Findings of the sign-off runs
        its data rounds swapped 16 clock buffers without the clock trials' checks on hold and port registers; hold
        at FF ended at +0.21 ps.
      - medium (flow)
-     - Data rounds leave every cell that drives a clock net to the clock trials (cd0944b). The stage's margins were
-       given to ``find_timing_paths`` in seconds, which it reads as ps, so the 5 ps hold floor acted as 0 ps: they
-       are in ps now, and every batch and clock trial is judged by a full hold analysis at FF, a failing batch being
-       retried in halves (26b9103). The check at the stage's end covers SS as well (04fd5e4).
-     - runs/run9.rst: 2 clock buffers swapped, hold at FF +5.42 ps. runs/eco_incremental.rst: on release 1.1's
-       9_eco.odb the stage now gives setup +5.02 ps at SS and hold +5.46 ps at FF, with 5 swaps taken back, and
-       ``make swap-hold-fails`` is rejected by the new judgement where the old one kept it. Open: batches are judged
-       at FF only, and the stage has not run since the clock stage's merge.
+     - Data rounds leave every cell that drives a clock net to the clock trials (cd0944b).
+     - runs/run9.rst: 2 clock buffers swapped, hold at FF +5.42 ps. Open: the hold floor guards only the swapped
+       cells' own hold paths; hold at FF fell to 3.92 ps in the first data round with nothing taken back.
    * - 38
      - A detailed route of a few changed nets on the routed block stopped with DRT-1231 on a micro-cache flop's scan
        enable, a net that the stage had not touched. The error that the router returns to Tcl names only the
@@ -482,11 +477,8 @@ Findings of the sign-off runs
        look for the pin in the error and so never find it.
      - medium (flow)
      - The fix stage reads the pin from its own log, takes up that net's wires and routes again in the same session.
-       The ECO and fix stages now share one route procedure, which reads the pin from the router's output captured
-       in the session and routes again, for up to three pins (0226673). Nets of M2 pin bars that cross a router
-       worker's edge with their access point on one side are routed again beforehand (c5f31d9).
-     - runs/run9.rst: two rounds, 0 router violations. runs/eco_incremental.rst: the ECO's first iteration on release
-       1.1's data ran without DRT-1231. Open: the retry has not met a real DRT-1231, and no ECO route has finished.
+     - runs/run9.rst: two rounds, 0 router violations. Open: the ECO stage's route rounds are unchanged and off by
+       default.
    * - 39
      - ``+test=workload +seed=6`` and ``+seed=8`` failed with "workload mix: armed parity error never counted" on the
        bench of 37bbb89. The bench armed ``INJECT`` before its random mix and asked ``PARITY_ERRORS`` for at least
@@ -521,110 +513,3 @@ Findings of the sign-off runs
        vpn 000008c5; with ``+seed=1`` the corrupting fill went to bank 0 and the run passed. Open: the upper bound of
        a read-first range is loose (about 2,000 retries in the mix, each of which may read the set again), and the
        micro-cache part of the model does not reason about evictions.
-
-Reading of the release 1.2 changes
-----------------------------------
-
-The clock stage, the tracker's page copies and the post-route stages of release 1.2 were read against the
-specification, the plan and the sign-off rules in a reading separate from their writing, with small checks on the
-release 1.1 database and on experiment databases of the clock stage. Rows 40 and 41 record the causes that the
-changes address. The others are the reading's findings, with the fix made so far. Where a row says open, the
-finding stands and is listed in the README.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 34 8 30 24
-
-   * - No.
-     - Failing case
-     - Severity
-     - Fix
-     - Test or run
-   * - 40
-     - In the release 1.1 layout the tracker's 128 miss-page registers drive 2,148 comparator inputs of the 16
-       entries through up to ten repeaters, seven on the worst path through a compare (270.6 ps of the 1.25 ns
-       period, slack +3.36 ps at SS, runs/release11_open_items.txt).
-     - medium (timing margin)
-     - The free-entry ranking is a parallel prefix (run8). Each group of four entries compares and allocates from its
-       own copy of the miss page (four copies, 640 flops, held apart in synthesis by keep attributes), and the
-       tracker is placed as one region in the north band.
-     - runs/tracker_copies.rst: ``make tracker-equiv`` proves 3,921 of 3,921 points against 6d91510, 640 of them
-       pairing a copy with the released register, and its five failing targets fail on their patches. Bench 12 of 12
-       and mutants as in release 1.1. Open: no routed run of the change, so the repeaters ahead of the comparators
-       are not measured.
-   * - 41
-     - The clk port drives two roots, ``clkbuf_regs_0_clk`` (6,607 free registers and the memories, mean 429.0 ps at
-       SS) and ``clkbuf_0_clk`` (9,104 gated registers, 443.1 ps), with no common cell after the port, so the worst
-       paths get no reconvergence credit over about 0.45 ns of insertion under 5% derates. The builder makes two
-       trees whenever a net has both registers and clock gates and insertion delays are on.
-     - medium (timing margin)
-     - The clock stage builds one tree for each clock without insertion delays, puts one root cell at each clock port,
-       places each clock gate at the centre of its registers and lifts it up the shared trunk by its own delay, taps
-       the memories from the trunk, aligns the leaves and holds the clock nets from later repair.
-     - runs/run10.rst and run10_probe.txt: a single load on the clk port, and 19.11 ps of credit on the worst setup
-       path (none in release 1.1). On the fitted clock wire estimate the alignment did not converge (setup
-       -197.9 ps before repair), and on the M5 estimate it did (-139.5 ps, against -89.2 ps in release 1.1).
-       Open: the stage is not yet in a routed run.
-   * - 42
-     - ``check_clock_cells`` knew the clock stage's cells by name. Delay buffers that ``balance_clock_gates`` puts
-       ahead of a gate take the gate's module path and a number (``gen_port[4].../clkdelay_937301``), so the check
-       stopped good runs. It ran only before the stage's own repair, walked only through BUF, INV and ICG cells, and
-       had no failing case.
-     - high (flow)
-     - The clock stage marks every cell of its tree with an ``clock_tree`` property. The check walks through every
-       cell but registers and memories, fails on an unmarked cell or on a clock buffer that drives nothing, and runs
-       after the clock stage's repair and after global route.
-     - ``make check-clock-cells-fails`` puts a buffer ahead of one register's clock pin and expects the failure
-       (runs/run10.rst).
-   * - 43
-     - The port registers must lie within 30 ps of their clock's mean arrival at every corner (sign-off: 62.5 ps).
-       The walker and invalidation registers are at the end of the north branch of the builder's tree: 52.6 ps
-       off the mean at SS in the experiment runs, and the stage neither holds the window nor stops on it.
-     - high (sign-off)
-     - Port-register leaves align to the block mean, not the local one, and the tree is built and aligned on the M5
-       clock wire estimate. On the fitted estimate a late leaf in the north band found no early net nearby and the
-       window was missed by far (87.7 ps).
-     - runs/run10.rst: 28.0 ps at SS and 25.8 ps at FF after the tree on the placement estimate. Open: the stage
-       neither stops on the window nor has a routed figure.
-   * - 44
-     - The tracker proof stepped each copy through its next-state cone and ignored its clock: a copy clocked from a
-       gated entry clock, or on the falling edge, was still "3,921 of 3,921 proven".
-     - high (proof)
-     - Before the proof, every cell that drives a page copy or the released page register must be a plain flop on the
-       rising edge of ``clk`` with no reset and no initial value.
-     - ``tracker-equiv-fails-clock``, ``-edge``, ``-reset`` and ``-init`` fail on their patches (runs/tracker_copies.rst).
-   * - 45
-     - The copies have no reset, and the argument that a copy is read only after it was loaded was not checked.
-     - medium (RTL)
-     - The tracker asserts that, whenever ``miss_q_valid[k]`` is set, every group's copy of lane k equals group 0's.
-     - Bench 12 of 12 with the assertion. ``make tracker-assert-fails`` stops the bench on a copy that loads from the
-       neighbour lane. Open: runs from random register values stop on older tracker assertions, which are disabled
-       only under reset.
-   * - 46
-     - Gate lifts and leaf retaps left clock buffers with no load (10 in an experiment database), and the memory taps
-       came after the leaves were aligned, with their 60 ps lead counted at the tap, not at the macro pin (7 to
-       35 ps at FF at the pin). The tap walk could end on the port net.
-     - medium (flow)
-     - Idle clock buffers are removed before the tree is marked. The memories are tapped before alignment, each
-       buffer is raised until its memory's pin leads the input registers by 60 ps at FF, and the walk stops with an
-       error at a net that no buffer drives.
-     - runs/run10.rst (30 idle buffers removed, memory leads of the new placement).
-   * - 47
-     - After the tree is reshaped, nothing repairs or checks the slew on clock nets, which are then held from repair.
-     - medium (sign-off)
-     - Open.
-     - Open.
-   * - 48
-     - The ECO's route rounds read the router's report with Tcl list commands, which strip the escapes of 73,604 of
-       108,264 net names of release 1.1, so the nets of those violations were not found. The fix stage lost its
-       DRT-1231 retry and had no hold judgement, and the ECO's judgement was at FF only, with no failing case.
-     - high (flow)
-     - Report lines are split on white space and each name is looked up as written, cell pins and ports give their
-       nets, and a round that takes up no net stops (0226673). The ECO and fix stages judge hold at SS and FF, strictly
-       for endpoints whose fan-in or clock paths hold a changed cell or a net with new wires and within 0.5 ps
-       elsewhere, and keep a failed database (04fd5e4, 3f1bf74). The repair step's SPEF and the hold reference are
-       stage inputs. The stages end with ``check_clock_cells``.
-     - ``make eco-route-fails`` finds the three nets of its report, and none with the former list parsing
-       (tests/cases/eco_report_list_parsing.patch). ``make eco-hold-fails`` fails on SLVT flops that cost hold at FF
-       (runs/eco_incremental.rst). Open: no ECO or fix run has finished with this code, and the 0.5 ps tolerance is
-       chosen, not measured.

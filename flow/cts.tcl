@@ -3,17 +3,15 @@ source [file join $project_root flow timing.tcl]
 
 read_db [file join $build_dir 5_place.odb]
 set_dont_use $dont_use_cells
-read_wire_rc
+source [file join $platform_dir setRC.tcl]
 
 # the builder needs the clocks alone; the SDC is read once, after the tree, because OpenSTA cannot
 # replace an input delay that counts from a reference pin (a second read left hold checks of -61 ns)
 create_clock -name clk -period 1250 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
-# The tree is built and aligned on the M5 estimate, where its trunks are routed. The fitted clock value of
-# flow/rc.tcl (47 ohm/um) is an average over leaf nets on M2 to M4 and trunks on M5 to M7, and on the long trunks
-# it gave a tree spread from 423 to 645 ps at SS (run10); on M5 the port registers came within 28 ps of the mean.
-# On M4 the router took the trunks around the memory row, whose blockage covers M1 to M4, and doubled their length.
+# the platform's clock wire estimate is 51 ohm/um; the tree is routed on M5 and above at about 19. On M4 the
+# router took the trunks around the memory row, whose blockage covers M1 to M4, and doubled their length
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M5-M7
 
@@ -24,37 +22,13 @@ foreach pin $memory_pins {
   disconnect_pin [get_nets -of_objects $pin] $pin
 }
 
-# clock gates beside the registers that they feed
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set xs {}
-  set ys {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {![llength $xs]} {
-    error "cts: clock gate [$inst getName] drives no placed register"
-  }
-  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-}
-detailed_placement
-
-# One tree for each clock. With insertion delays the builder hangs the clock gates on a tree of their own beside
-# the registers' tree, both straight from the port (release 1.1: 9,104 gated registers at 443 ps and 6,607 free ones
-# at 429 ps, with no common cell). Without them gates, registers and memories share one trunk, and the gates are
-# lifted up it below. The non-default rule is left off because repair after the tree stops with ODB-0445 when
-# the root nets carry one.
+# trees for clk and reg_clk. The non-default rule is left off because repair after the tree stops with
+# ODB-0445 when the root nets carry one
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -repair_clock_nets \
-  -no_insertion_delay \
   -apply_ndr none
 detailed_placement
 
@@ -115,41 +89,10 @@ foreach inst [$block getInsts] {
 puts "cts: $moved clock buffers moved to their loads across a memory"
 detailed_placement
 
-# The builder puts its root at the centre of the sinks, so the clk port drove 160 um of wire. One root cell stands
-# at each clock port instead, and every branch of that clock shares it.
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-foreach port {clk reg_clk} {
-  set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
-  if {[$port_box yMax] >= [$die yMax]} {
-    set y [expr {$y - 2.0}]
-  } elseif {[$port_box yMin] <= [$die yMin]} {
-    set y [expr {$y + 2.0}]
-  } elseif {[$port_box xMin] <= [$die xMin]} {
-    set x [expr {$x + 2.0}]
-  } else {
-    set x [expr {$x - 2.0}]
-  }
-  insert_buffer -net $port -buffer_cell BUFx16f_ASAP7_75t_L -location [list $x $y] \
-    -buffer_name clkbuf_root_$port -net_name clknet_root_$port
-  set loads [[[$block findBTerm $port] getNet] getITerms]
-  if {[llength $loads] != 1} {
-    error "cts: the $port port drives [llength $loads] cells after its root cell went in"
-  }
-  [[[[lindex $loads 0] getInst] findITerm Y] getNet] setSigType CLOCK
-}
-detailed_placement
+# registers behind clock gates to the free registers' mean at SS
 set_propagated_clock [all_clocks]
-
-# Each gate's registers come one gate and two buffer levels after the free registers beside them. A gate is
-# lifted to the trunk net whose arrival is the free registers' mean less its own delay. Three gates or more on one
-# net get a buffer of their own beside them, fed from one level higher, so that the trunk carries no long wires.
-estimate_parasitics -placement
-lift_clock_gates ss 3
-estimate_parasitics -placement
-raise_gate_feeds ss 25.0 3
+balance_clock_gates {estimate_parasitics -placement} ss 10.0 8
+detailed_placement
 
 # each memory gets a buffer of its own beside its clock pin, fed from the first net up the tree of its
 # input registers that arrives at least memory_lead ahead of their mean at FF, so that the memory captures
@@ -176,17 +119,8 @@ foreach pin $memory_pins {
   set net [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_nets] 0]
   while {1} {
     set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      error "cts: the clock above [get_full_name $memory] reaches $net, which no cell drives"
-    }
-    set cell [get_cells -of_objects $driver]
-    if {![string match BUF* [get_property $cell ref_name]]} {
-      error "cts: the clock above [get_full_name $memory] passes [get_full_name $cell], not a buffer"
-    }
-    if {[clock_arrival $driver ff] <= $target} break
-    set upper [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
-    if {![llength [get_pins -quiet -of_objects $upper -filter "direction == output"]]} break
-    set net [get_full_name $upper]
+    if {[llength $driver] != 1 || [clock_arrival $driver ff] <= $target} break
+    set net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]]
   }
   lappend memory_sources [sta::sta_to_db_inst $memory] [sta::sta_to_db_net [get_nets $net]]
   puts [format "cts: %s clock from %s, %d input registers, mean %.1f ps at FF" \
@@ -210,62 +144,6 @@ foreach {memory source} $memory_sources {
 }
 detailed_placement
 
-# the lead is counted at the memory's own clock pin: a memory whose pin comes less than memory_lead ahead of its
-# input registers' mean at FF takes its buffer's input from one level higher, for at most four rounds
-for {set round 1} {$round <= 4} {incr round} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set raised 0
-  foreach pin $memory_pins {
-    set memory [get_cells -of_objects $pin]
-    set inputs [get_pins -of_objects $memory -filter "direction == input && name != clk"]
-    set times {}
-    foreach register [clock_pins_of [get_fanin -to $inputs -startpoints_only -only_cells -flat]] {
-      lappend times [clock_arrival $register ff]
-    }
-    set lead [expr {[lindex [statistics $times] 0] - [clock_arrival $pin ff]}]
-    set name [string map {/ _ . _ [ _ ] _ \\ {}} [[sta::sta_to_db_inst $memory] getName]]
-    set input [[$block findInst clkbuf_memory_$name] findITerm A]
-    set driver [[$input getNet] getFirstOutput]
-    puts [format "cts: %s clock %.1f ps ahead of its input registers at FF" [get_full_name $memory] $lead]
-    if {$lead >= $memory_lead || $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
-    set upper [[[$driver getInst] findITerm A] getNet]
-    if {[$upper getFirstOutput] eq "NULL"} continue
-    $input disconnect
-    $input connect $upper
-    incr raised
-  }
-  if {!$raised} break
-}
-
-# leaf nets to the mean of every register at SS
-align_clock_leaves ss 15.0 3
-
-# gates still more than 10 ps early get delay buffers ahead of them
-balance_clock_gates {estimate_parasitics -placement} ss 10.0 8
-detailed_placement
-
-# clock buffers that the retaps left idle go, and every cell of the tree is marked as the clock stage's
-puts "cts: [remove_idle_clock_buffers] idle clock buffers removed"
-detailed_placement
-puts "cts: [mark_clock_cells] clock network cells marked"
-
-# no later repair may buffer the clock network
-set clock_nets 0
-foreach cell [clock_network_cells] {
-  foreach iterm [$cell getITerms] {
-    if {[[$iterm getMTerm] getName] in {A Y CLK GCLK} && [$iterm getNet] ne "NULL"} {
-      [$iterm getNet] setDoNotTouch 1
-      incr clock_nets
-    }
-  }
-}
-foreach port {clk reg_clk} {
-  [[$block findBTerm $port] getNet] setDoNotTouch 1
-}
-puts "cts: $clock_nets clock net pins held from repair"
-check_clock_cells
-
 # the SDC, with port delays counting from the mean arrival of the built tree
 read_timing {estimate_parasitics -placement}
 
@@ -277,7 +155,6 @@ repair_timing -setup_margin 5 -hold_margin 10 -repair_tns 100 -verbose
 detailed_placement
 global_connect
 
-check_clock_cells
 check_macros
 check_placement -verbose -report_file_name [file join $report_dir 6_check_placement.rpt]
 check_supply_pins

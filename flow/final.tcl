@@ -1,8 +1,8 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source [file join $project_root flow timing.tcl]
 
-read_db [file join $build_dir 9_fix.odb]
-read_wire_rc
+read_db [file join $build_dir 9_close.odb]
+source [file join $platform_dir setRC.tcl]
 
 # plain fill in every gap of the rows; decap cells after routing could break spacing to the wires
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

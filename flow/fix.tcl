@@ -1,25 +1,18 @@
 # Electrical fixes on the routed block, after the swap stage: each net over the slew limit at SS on the extracted
 # parasitics gets a stronger driver of the same function, the resized cells alone are legalized, and only their nets
-# are routed again, in this one session (global route from the kept guides, then the detailed router on the routed
-# block, as in the ECO stage). The release run left three pins of one tracker net over the limit, under an OR4x1
-# whose wire runs about 100 um (runs/run9.rst).
+# are routed again, in this one session (global route from the kept guides, then the detailed router over the wires
+# left in place). The release run left three pins of one tracker net over the limit, under an OR4x1 whose wire runs
+# about 100 um (runs/run9.rst).
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source [file join $project_root flow timing.tcl]
-source [file join $project_root scripts hold_check.tcl]
-source [file join $project_root scripts eco_route.tcl]
 
 read_db [file join $build_dir 9_swap.odb]
 set_dont_use $dont_use_cells
-read_wire_rc
+source [file join $platform_dir setRC.tcl]
 set spef [file join $build_dir 9_eco.spef]
 read_timing [list read_extracted $spef]
 set timing [file join $report_dir 9_fix_timing.rpt]
 report_timing_summary "routed, after the swaps" $timing w
-
-# hold before the fixes, judged again after extraction as in the ECO stage
-set hold_floor 5.0
-set hold_tolerance 0.5
-set hold_reference [hold_reference $hold_floor $hold_tolerance]
 
 # the sign-off slew limit at SS, less a margin for the new wires
 set slew_limit 320.0
@@ -116,7 +109,6 @@ foreach name $violators {
 }
 if {![dict size $resized]} {
   puts "fix: no driver resized; the database goes on as it is"
-  check_clock_cells
   write_db [file join $build_dir 9_fix.odb]
   exit
 }
@@ -157,37 +149,54 @@ foreach inst [$block getInsts] {
 }
 puts "fix: wires of [dict size $nets] nets taken up: [join [dict keys $nets] {, }]"
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $report_dir 9_fix_congestion.rpt]
+# The router can find no access point for a pin of an untouched net while that net's wires stand (DRT-1231, seen on
+# a micro-cache flop's scan enable in run9): that net loses its wires too, and the router runs again, a few times.
+set start [clock seconds]
 set drc [file join $report_dir 9_fix_drc.rpt]
-lassign [route_changed_nets $block $drc fix] targets rounds seconds kept changed lost barred touched_nets
-puts "fix: $targets nets routed ($barred for pins with M2 shapes) in $rounds rounds, $seconds s; $kept nets kept their wires, of which the router changed $changed and took up $lost"
+set stage_log [file join $build_dir logs 9_fix.log]
+set taken {}
+for {set round 1} {1} {incr round} {
+  if {![catch {detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1} message]} break
+  # the error itself says only DRT-1231; the pin is named in the stage's log (flow_run writes it there)
+  set pin_name ""
+  if {[file readable $stage_log]} {
+    set channel [open $stage_log]
+    foreach line [split [read $channel] \n] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+    }
+    close $channel
+  }
+  if {$round >= 6 || $pin_name eq "" || [dict exists $taken $pin_name]} {
+    error "fix: detailed route failed in round $round ($message), pin '$pin_name' (log $stage_log)"
+  }
+  dict set taken $pin_name 1
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "fix: detailed route failed on $pin_name, whose cell is not in the design"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "fix: round $round, no access point for $pin_name; wires of [$net getName] taken up as well"
+}
+set violations [drt::detailed_route_num_drvs]
+puts "fix: detailed route [expr {[clock seconds] - $start}] s in $round rounds, router violations $violations"
+if {$violations} {
+  error "fix: the router leaves $violations violations, see $drc"
+}
 if {![design_is_routed]} {
   error "fix: some nets are not routed"
 }
 check_placement -verbose -report_file_name [file join $report_dir 9_fix_check_placement.rpt]
 check_supply_pins
-check_clock_cells
-set database [file join $build_dir 9_fix.odb]
-set spef [file join $build_dir 9_fix.spef]
-write_db $database.new
+write_db [file join $build_dir 9_fix.odb]
 
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef $spef.new
-read_timing [list read_extracted $spef.new]
+write_spef [file join $build_dir 9_fix.spef]
+read_timing [list read_extracted [file join $build_dir 9_fix.spef]]
 report_timing_summary "after the fixes, extracted" $timing a
 set left [slew_violators]
 puts "fix: pins over the slew limit at SS after the fixes: [llength $left] ([join [lrange $left 0 4] {, }])"
 puts [exec grep -E {^(==|ss|ff|standard)} $timing]
-
-lassign [hold_judgement $hold_reference $hold_floor $hold_tolerance [dict keys $resized] $touched_nets] \
-  failures untouched_loss
-puts [format "fix: hold judgement: %d cells and %d nets changed, %d endpoints fail, largest loss outside the change\
-  %.2f ps (tolerance %.2f ps)" [dict size $resized] [llength $touched_nets] [llength $failures] $untouched_loss \
-  $hold_tolerance]
-if {[llength $failures]} {
-  file rename -force $database.new [file join $build_dir 9_fix_failed.odb]
-  file rename -force $spef.new [file join $build_dir 9_fix_failed.spef]
-  error "fix: [llength $failures] endpoints end under the hold floor worse than before the fixes:\
-    [format_failures $failures]; database kept as 9_fix_failed.odb"
-}
-file rename -force $spef.new $spef
-file rename -force $database.new $database

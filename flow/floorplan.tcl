@@ -4,7 +4,7 @@ read_verilog [file join $build_dir 1_synth.v]
 link_design pokhara_tlb
 set_dont_use $dont_use_cells
 read_constraints [file join $project_root constraints flow.sdc]
-read_wire_rc
+source [file join $platform_dir setRC.tcl]
 check_constraints [file join $report_dir 2_check_setup.txt]
 
 # cell area by band, with every flop at the size of its scan twin
@@ -60,12 +60,15 @@ set halo 2.0
 set bank_width [expr {2 * $macro_width + $channel}]
 set macro_row_width [expr {4 * $bank_width + 3 * $bank_gap}]
 
-# The outline is the one that release 1.1 took from its netlist at 52% utilization and an aspect of 1.4. It is
-# held since, so that the die stays inside its limit while the netlist changes by a few hundred cells.
-set core_width 257.904
-set core_height 184.140
+# outline from utilization and aspect ratio
+set utilization 0.52
+set aspect 1.4
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {sqrt($core_area / $aspect)}]
+set core_width [expr {$core_area / $core_height}]
 if {$core_width < $macro_row_width + 2 * $bus_column} {
-  error "floorplan: the macro row and bus columns do not fit in the core"
+  set core_width [expr {$macro_row_width + 2 * $bus_column}]
+  set core_height [expr {$core_area / $core_width}]
 }
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
@@ -73,6 +76,8 @@ proc snap_up {value grid} {
 proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
+set core_width [snap_up $core_width 0.432]
+set core_height [snap_up $core_height 0.54]
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -82,13 +87,15 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source [file join $platform_dir openRoad make_tracks.tcl]
 
-# bands: release 1.1 shared the free height out by the logic outside the macro row, so that both bands started at
-# the same density, and put the macro row on the 4.32 um grid that the rows and M4 tracks share. The row is held
-# where that put it.
-set macro_y 77.76
+# bands: the south and north free heights share out the logic outside the macro row, so both start
+# at the same density; the macro row sits on a 4.32 um grid, which is common to the rows and M4 tracks
+set south_area [dict get $band_area south]
+set north_area [dict get $band_area north]
+set free_height [expr {$core_height - $macro_height - 2 * $halo}]
+set south_height [expr {$halo + $free_height * $south_area / ($south_area + $north_area)}]
+set macro_y [snap [expr {$margin + $south_height}] 4.32]
 set south_height [expr {$macro_y - $margin}]
 set north_height [expr {$core_height - $south_height - $macro_height}]
-set north_y [expr {$macro_y + $macro_height + $halo}]
 
 # macros by bank from west to east, both pin edges facing the channel
 set macro_x0 [snap [expr {$margin + ($core_width - $macro_row_width) / 2}] 0.054]
@@ -164,29 +171,6 @@ set_io_pin_constraint -pin_names [port_names {bus_out_*}] -region right:$bus_reg
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 0.096
 
-# The tracker is placed as one region in the north band, from the west end to past the walker pins, between the
-# banks' miss outputs and the walker port. In release 1.1 its sixteen entries spread over the north band and the
-# west channel, and the miss page reached their comparators through up to ten repeaters. The region is inclusive,
-# so repair buffers of the tracker's nets, which join no group, may stand inside it as well.
-set tracker_west 4.0
-set tracker_east 170.0
-set tracker_box [list [expr {$margin + [snap_up $tracker_west 0.054]}] [expr {$margin + [snap_up [expr {$north_y - $margin}] 0.27]}] \
-  [expr {$margin + [snap $tracker_east 0.054]}] [expr {$margin + $core_height}]]
-set tracker_region [odb::dbRegion_create $block tracker]
-$tracker_region setRegionType INCLUSIVE
-odb::dbBox_create $tracker_region {*}[lmap value $tracker_box {expr {round($value * $dbu)}}]
-set tracker_group [odb::dbGroup_create $tracker_region tracker]
-set tracker_cells 0
-foreach inst [$block getInsts] {
-  if {[string match u_tracker/* [$inst getName]]} {
-    $tracker_group addInst $inst
-    incr tracker_cells
-  }
-}
-if {!$tracker_cells} {
-  error "floorplan: no cell of u_tracker for its region"
-}
-
 # every port has a pin
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
@@ -202,8 +186,6 @@ set report [open [file join $report_dir 2_floorplan.txt] w]
 puts $report [format "cell area %.0f um2 (flops as SDFHx1), macro area %.0f um2, utilization %.3f" $cell_area $macro_area $start_utilization]
 puts $report [format "core %.3f x %.3f um (aspect %.3f), die %.3f x %.3f um" $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height]
 puts $report [format "south band %.2f um, macro row %.2f um from y %.2f, north band %.2f um" $south_height $macro_height $macro_y $north_height]
-puts $report [format "tracker region x %.2f to %.2f um, y %.2f to %.2f um, %d cells" [lindex $tracker_box 0] [lindex $tracker_box 2] \
-  [lindex $tracker_box 1] [lindex $tracker_box 3] $tracker_cells]
 puts $report [format "bus columns %.2f um each, channel %.1f um, bank gap %.1f um" [expr {($core_width - $macro_row_width) / 2}] $channel $bank_gap]
 dict for {band area} $band_area {
   puts $report [format "logic for the %s band %.0f um2" $band $area]

@@ -1,6 +1,10 @@
 FLOW_BUILD ?= build/flow
 TECH_BUILD ?= build/tech
 NUM_CORES := 8
+# Global route and every stage after it run on more threads. On eight, release 1.1's chain took 25,380 s from global
+# route to the final stage (runs/run9.rst, Sign-off from a clean checkout), and the sign-off command took 9,978 s more.
+# Each count is fixed, so that a run repeats.
+NUM_CORES_ROUTE := 14
 FLOW_TIMING_DRIVEN ?= 1
 export FLOW_TIMING_DRIVEN
 OPENROAD ?= openroad
@@ -10,13 +14,14 @@ export FLOW_HOME
 
 FLOW_RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_CONSTRAINTS := $(filter-out constraints/func.sdc constraints/shift.sdc constraints/ports_shift.sdc,$(sort $(wildcard constraints/*.sdc)))
-FLOW_COMMON := flow/load.tcl flow/rc.tcl flow/checks.tcl $(TECH_BUILD)/memories.tcl $(FLOW_CONSTRAINTS)
+FLOW_COMMON := flow/load.tcl flow/checks.tcl $(TECH_BUILD)/memories.tcl $(FLOW_CONSTRAINTS)
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # a stage reruns only when the content of one of its inputs changes: each input has a stamp whose
 # date moves only when the file's hash does
 FLOW_HASH := $(FLOW_BUILD)/hash
 flow_inputs = $(patsubst %,$(FLOW_HASH)/%.sha256,$(1)) $(FLOW_BUILD)/settings.txt
+flow_inputs_route = $(call flow_inputs,$(1)) $(FLOW_BUILD)/settings_route.txt
 
 $(FLOW_HASH)/%.sha256: % flow-force
 	@mkdir -p $(@D)
@@ -29,13 +34,20 @@ $(FLOW_BUILD)/settings.txt: flow-force
 	  "openroad $$($(OPENROAD) -version 2>/dev/null | head -1)" "$$(yosys -V)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(FLOW_BUILD)/settings_route.txt: flow-force
+	@mkdir -p $(@D)
+	@echo "NUM_CORES_ROUTE=$(NUM_CORES_ROUTE)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 .PHONY: flow-force
 flow-force:
 
 flow_openroad = FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
+flow_openroad_route = FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES_ROUTE)
+# flow_run: script, stage, and 'route' for the thread count of global route and after
 flow_run = mkdir -p $(FLOW_BUILD)/logs; rm -f $@; \
   start=$$(date +%s); \
-  $(flow_openroad) flow/$(1).tcl > $(FLOW_BUILD)/logs/$(2).log 2>&1 || \
+  $(if $(3),$(flow_openroad_route),$(flow_openroad)) flow/$(1).tcl > $(FLOW_BUILD)/logs/$(2).log 2>&1 || \
     { rm -f $@; grep -E 'ERROR|Error' $(FLOW_BUILD)/logs/$(2).log | tail -20; echo "$(2) failed, see $(FLOW_BUILD)/logs/$(2).log"; exit 1; }; \
   echo "$(2) $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/logs/times.txt
 

@@ -3,7 +3,7 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 read_db [file join $build_dir 4_scan.odb]
 set_dont_use $dont_use_cells
 read_constraints [file join $project_root constraints flow.sdc]
-read_wire_rc
+source [file join $platform_dir setRC.tcl]
 check_constraints [file join $report_dir 5_1_check_setup.txt]
 
 # synthesis buffers go, and every port gets a buffer of its own
@@ -17,10 +17,7 @@ if {![info exists ::env(FLOW_TIMING_DRIVEN)] || $::env(FLOW_TIMING_DRIVEN)} {
   lappend placement_options -timing_driven -keep_resize_below_overflow 0
 }
 global_placement {*}$placement_options
-
-# The placer leaves a few tracker cells in full corners of their region, and the legalizer's default reach of
-# 500 sites and 100 rows found no site for two of them (DPL-0036). They moved up to 42 um when it could reach farther.
-detailed_placement -max_displacement {100 100}
+detailed_placement
 global_connect
 
 # legal cells, fixed macros inside the core and whole supplies, or the stage stops

@@ -3,7 +3,7 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 read_db [file join $build_dir 2_floorplan.odb]
 set_dont_use $dont_use_cells
 read_constraints [file join $project_root constraints flow.sdc]
-read_wire_rc
+source [file join $platform_dir setRC.tcl]
 
 # the platform gives M8 and M9 no resistance, which stops any drop analysis
 set_layer_rc -layer M8 -resistance 8.4e-3

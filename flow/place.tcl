@@ -3,7 +3,7 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 read_db [file join $build_dir 5_1_global_place.odb]
 set_dont_use $dont_use_cells
 read_constraints [file join $project_root constraints flow.sdc]
-read_wire_rc
+source [file join $platform_dir setRC.tcl]
 
 # electrical repair, then setup repair against both corners
 estimate_parasitics -placement

@@ -2,7 +2,7 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 read_db [file join $build_dir 5_place.odb]
 read_constraints [file join $project_root constraints func.sdc]
-read_wire_rc
+source [file join $platform_dir setRC.tcl]
 
 # functional-mode timing as sign-off reads it, with ideal clocks and placement parasitics
 estimate_parasitics -placement

@@ -3,7 +3,7 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 read_db [file join $build_dir 3_pdn.odb]
 set_dont_use $dont_use_cells
 read_constraints [file join $project_root constraints flow.sdc]
-read_wire_rc
+source [file join $platform_dir setRC.tcl]
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -43,7 +43,7 @@ SIGNOFF ?= signoff
 SIGNOFF_BUILD ?= build/signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_DB := $(FLOW_BUILD)/final.odb
-SIGNOFF_STAGES := synth floorplan pdn scan global-place place cts groute route eco swap fix final views
+SIGNOFF_STAGES := synth floorplan pdn scan global-place place cts groute route eco swap fix close final views
 SIGNOFF_CHECKS := ir-setup-check scan-flush xcheck slvt-share check-floorplan check-final-memories views-readback
 signoff_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 signoff: export SCAN_FLUSH_DB := $(SIGNOFF_DB)
@@ -52,7 +52,7 @@ signoff: export IR_SETUP_DB := $(SIGNOFF_DB)
 signoff: export VIEWS_DB := $(SIGNOFF_DB)
 
 # the floorplan check counts fill as cells, so it reads the routed database from before fill
-signoff: export FLOW_CHECK_DB := $(FLOW_BUILD)/9_fix.odb
+signoff: export FLOW_CHECK_DB := $(FLOW_BUILD)/9_close.odb
 
 .PHONY: signoff
 signoff:

@@ -3,28 +3,20 @@
 # stage extracts the same wires again. Timing is judged on the ECO stage's extracted parasitics; the release run
 # showed that they give the sign-off figures (setup -28.86 ps against -28.9, hold at FF +7.07 against +7.1).
 #
-# 1. Cells on setup paths under the margin at SS, flops at both ends included, go to SLVT in batches.
+# 1. Cells on setup paths under the margin at SS, flops at both ends included, go to SLVT; a swap that leaves a
+#    hold path short at FF is taken back.
 # 2. Clock buffers are tried one at a time, each kept only when it helps and breaks nothing that this stage
 #    measures: the LVT buffers on the launch clock paths of the setup paths still under the margin, and on the clock
 #    paths of port registers that lie far from their clock's mean arrival. A faster buffer moves every register
 #    below it earlier, so each trial is timed in full: setup at SS, hold at FF and the port registers' offset from
 #    the mean at both.
 # 3. Drivers of nets over the slew limit at SS go to SLVT.
-#
-# Every batch and every trial is judged by a full analysis after it: a change stays only if no endpoint's hold at
-# FF ends under the floor with less slack than before the change. A swap also moves the hold of paths that do not
-# pass the swapped cell (a faster cell loads its driver differently, a flop loads its clock net), so the swapped
-# cells' own paths are not enough.
-#
-# find_timing_paths takes -slack_max in ps. The margins were once given in seconds, so both acted as 0 ps: run9's
-# hold at FF fell from 7.07 to 3.92 ps with nothing taken back, and setup ended at +3.36 ps.
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source [file join $project_root flow timing.tcl]
-source [file join $project_root scripts hold_check.tcl]
 
 read_db [file join $build_dir 9_eco.odb]
 set_dont_use $dont_use_cells
-read_wire_rc
+source [file join $platform_dir setRC.tcl]
 set spef [file join $build_dir 9_eco.spef]
 read_timing [list read_extracted $spef]
 set timing [file join $report_dir 9_swap_timing.rpt]
@@ -158,60 +150,21 @@ proc path_insts {path_end {part data}} {
 }
 proc failing_setup {margin} {
   return [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 1 \
-    -slack_max $margin]
+    -slack_max [expr {$margin * 1e-12}]]
 }
 
 set current [state]
 show "start" $current
 
 # 1. data paths and their flops
-# Each round swaps every LVT cell on the paths still under the margin. Swapped cells on a hold path under the floor
-# at FF go back first, then the full hold analysis judges the rest. A round is repeated while it swaps anything,
-# since each swap can bring other paths under the margin.
-proc swap_back {inst} {
-  global before data_swapped
-  set name [$inst getName]
-  swap $inst [dict get $before $name]
-  dict unset data_swapped $name
-}
-
-# The swaps (already made) stay only if no endpoint's hold ends under the floor worse than in the reference.
-# Otherwise they are taken back and tried again in halves, down to single swaps; a swap that fails alone is
-# blocked for the rest of the stage.
-proc judge_swaps {cells reference} {
-  global hold_floor before data_swapped hold_blocked judged
-  incr judged
-  set worse [hold_worsened $reference $hold_floor]
-  if {![dict size $worse]} {
-    return $cells
-  }
-  foreach inst $cells {
-    swap_back $inst
-  }
-  if {[llength $cells] == 1} {
-    dict set hold_blocked [[lindex $cells 0] getName] 1
-    puts "swap: [[lindex $cells 0] getName] taken back: [format_worsened $worse]"
-    return {}
-  }
-  set middle [expr {[llength $cells] / 2}]
-  set kept {}
-  foreach part [list [lrange $cells 0 [expr {$middle - 1}]] [lrange $cells $middle end]] {
-    foreach inst $part {
-      set name [$inst getName]
-      swap $inst [slvt_twin [dict get $before $name]]
-      dict set data_swapped $name 1
-    }
-    set kept [concat $kept [judge_swaps $part $reference]]
-  }
-  return $kept
-}
-
+# Each round swaps every LVT cell on the paths still under the margin; a swapped cell on a hold path under the floor
+# at FF goes back and is not tried again. A round is repeated while it swaps anything, since each swap can bring
+# other paths under the margin.
 proc data_pass {pass} {
   global setup_margin hold_floor before data_swapped hold_blocked current
   set changed 0
   for {set round 1} {$round <= 12} {incr round} {
-    set reference [hold_endpoints $hold_floor]
-    set batch {}
+    set added 0
     foreach path_end [failing_setup $setup_margin] {
       foreach inst [path_insts $path_end] {
         set name [$inst getName]
@@ -219,32 +172,25 @@ proc data_pass {pass} {
         if {$twin eq "" || [dict exists $hold_blocked $name]} continue
         swap $inst $twin
         dict set data_swapped $name 1
-        lappend batch $inst
+        incr added
       }
     }
-    if {![llength $batch]} break
-    set own 0
+    incr changed $added
+    if {!$added} break
+    set reverted 0
     foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 2000 -endpoint_path_count 1 \
-                        -slack_max $hold_floor] {
+                        -slack_max [expr {$hold_floor * 1e-12}]] {
       foreach inst [path_insts $path_end] {
-        if {![dict exists $data_swapped [$inst getName]]} continue
-        swap_back $inst
-        dict set hold_blocked [$inst getName] 1
-        incr own
+        set name [$inst getName]
+        if {![dict exists $data_swapped $name]} continue
+        swap $inst [dict get $before $name]
+        dict unset data_swapped $name
+        dict set hold_blocked $name 1
+        incr reverted
       }
     }
-    set remaining {}
-    foreach inst $batch {
-      if {[dict exists $data_swapped [$inst getName]]} {
-        lappend remaining $inst
-      }
-    }
-    set kept [llength [judge_swaps $remaining $reference]]
-    incr changed $kept
     set current [state]
-    show "pass $pass, data paths, round $round: [llength $batch] swapped, $own back on own hold paths, [expr {[llength $remaining] - $kept}] back by the full hold analysis" $current
-    puts "swap: [format_totals [timing_totals]]"
-    if {!$kept} break
+    show "pass $pass, data paths, round $round: $added swapped, $reverted back" $current
   }
   return $changed
 }
@@ -314,7 +260,7 @@ proc better {new old} {
 }
 
 proc clock_pass {pass} {
-  global setup_margin port_limit current clock_swaps hold_floor judged
+  global setup_margin port_limit current clock_swaps
   set tried {}
   set changed 0
   for {set round 1} {$round <= 3} {incr round} {
@@ -336,7 +282,6 @@ proc clock_pass {pass} {
       }
     }
     set kept 0
-    set reference [hold_endpoints $hold_floor]
     foreach inst $candidates {
       set name [$inst getName]
       if {[dict exists $tried $name]} continue
@@ -346,10 +291,8 @@ proc clock_pass {pass} {
       if {$twin eq "" || [string match ICG* $master]} continue
       swap $inst $twin
       set trial [state]
-      incr judged
-      if {[better $trial $current] && ![dict size [hold_worsened $reference $hold_floor]]} {
+      if {[better $trial $current]} {
         set current $trial
-        set reference [hold_endpoints $hold_floor]
         incr kept
         incr clock_swaps
         incr changed
@@ -368,10 +311,6 @@ proc clock_pass {pass} {
 
 # data paths, then clock buffers, again while either changes anything: a clock buffer moves the capture of some paths
 # earlier, and those paths get their data swaps in the next pass; a buffer refused once is tried again there
-set start_reference [hold_endpoints $hold_floor]
-set start_reference_ss [hold_endpoints $hold_floor ss]
-set start_totals [timing_totals]
-set judged 0
 set data_swapped {}
 set hold_blocked {}
 set clock_swaps 0
@@ -395,9 +334,8 @@ proc slew_violators {} {
   }
   return $pins
 }
+set slew_swaps 0
 set violators [slew_violators]
-set reference [hold_endpoints $hold_floor]
-set batch {}
 foreach name $violators {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
@@ -408,26 +346,13 @@ foreach name $violators {
     set twin [slvt_twin [[$inst getMaster] getName]]
     if {$twin eq ""} continue
     swap $inst $twin
-    dict set data_swapped [$inst getName] 1
-    lappend batch $inst
+    incr slew_swaps
   }
 }
-set slew_swaps [llength [judge_swaps $batch $reference]]
 set slew_left [slew_violators]
 set current [state]
 show "slew drivers: $slew_swaps of [llength $violators] pins' drivers" $current
 puts "swap: pins over the slew limit at SS after the swaps: [llength $slew_left] ([join [lrange $slew_left 0 4] {, }])"
-
-# The whole stage against its start: no endpoint may end under the hold floor worse than it began, at FF or SS.
-# The batches and trials are judged at FF only.
-set worse [hold_worsened $start_reference $hold_floor]
-if {[dict size $worse]} {
-  error "swap: [dict size $worse] endpoints end under the hold floor of $hold_floor ps worse than at the start: [format_worsened $worse 5]"
-}
-set worse [hold_worsened $start_reference_ss $hold_floor ss]
-if {[dict size $worse]} {
-  error "swap: [dict size $worse] endpoints end under the hold floor of $hold_floor ps at SS worse than at the start: [format_worsened $worse 5]"
-}
 
 # every change must be a swap to the SLVT twin in place, since no routing follows
 set swapped 0
@@ -449,14 +374,9 @@ if {[llength [$block getInsts]] != [dict size $before]} {
 }
 set channel [open [file join $report_dir 9_swap.txt] w]
 puts $channel "$swapped cells swapped to SLVT in place: $data_swaps on setup paths, $clock_swaps clock buffers, $slew_swaps slew drivers"
-puts $channel "[dict size $hold_blocked] swaps taken back for hold, $judged full hold analyses at FF"
-puts $channel "start: [format_totals $start_totals]"
-puts $channel "end:   [format_totals [timing_totals]]"
-puts $channel "endpoints under the hold floor of $hold_floor ps: [dict size $start_reference] at the start, [dict size [hold_endpoints $hold_floor]] at the end, none worse"
 close $channel
 puts "swap: [exec cat [file join $report_dir 9_swap.txt]]"
 
-check_clock_cells
 write_db [file join $build_dir 9_swap.odb]
 report_timing_summary "after the swaps, on the ECO stage's extracted wires" $timing a
 file delete [file join $report_dir 9_swap_clock.rpt]

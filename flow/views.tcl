@@ -59,7 +59,6 @@ set spef [file join $view_dir pokhara_tlb_$corner.spef]
 file delete $spef
 if {[info exists ::env(VIEWS_PARASITICS)] && $::env(VIEWS_PARASITICS) eq "placement"} {
   source [file join $platform_dir setRC.tcl]
-  source [file join $project_root flow rc.tcl]
   estimate_parasitics -placement -spef_file $spef
   puts "views: the $corner parasitics are placement estimates, not extracted"
 } else {

@@ -58,8 +58,6 @@ module tlb_tracker (
 
   localparam int ENTRIES = 16;
   localparam int LANES = 4;
-  localparam int GROUPS = 4;
-  localparam int GROUP_ENTRIES = ENTRIES / GROUPS;
 
   localparam logic [2:0] FREE = 3'd0;
   localparam logic [2:0] PENDING = 3'd1;
@@ -93,8 +91,8 @@ module tlb_tracker (
   logic [3:0]  hit_q_valid;
   logic [2:0]  miss_q_port [LANES];
   logic [3:0]  miss_q_slot [LANES];
-  logic [LANES-1:0][31:0] group_vpn [GROUPS];
-  logic [LANES-1:0][7:0]  group_asid [GROUPS];
+  logic [31:0] miss_q_vpn [LANES];
+  logic [7:0]  miss_q_asid [LANES];
 
   // compare (P7)
   logic [ENTRIES-1:0] lane_match [LANES];
@@ -103,12 +101,9 @@ module tlb_tracker (
   logic [LANES-1:0]   lane_need;
   logic [LANES-1:0]   lane_claim;
   logic [1:0]         lane_order [LANES];
-  logic [LANES-1:0]   lane_order_onehot [LANES];
   logic [LANES-1:0]   lane_alloc;
   logic [3:0]         lane_match_entry [LANES];
-  logic [3:0]         free_count [5][ENTRIES];
-  logic [3:0]         free_below [ENTRIES];
-  logic [LANES-1:0]   free_pick [ENTRIES];
+  logic [2:0]         free_rank [ENTRIES];
   logic [LANES-1:0]   free_exists;
   logic [3:0]         free_entry [LANES];
   logic [ENTRIES-1:0] alloc_lane [LANES];
@@ -204,36 +199,18 @@ module tlb_tracker (
       if (miss_valid[k] | hit_valid[k]) begin
         miss_q_slot[k] <= miss_slot[4*k +: 4];
       end
-    end
-  end
-
-  // Each group of four entries compares and allocates from its own copy of the miss page, so that a page bit
-  // drives eight loads in one group instead of 32 spread over the tracker. Four groups cost 480 flops more than
-  // one register, and eight would cost 640 more again for four loads fewer. The keep attribute stops synthesis
-  // from merging the equal copies back into one register.
-  for (genvar g = 0; g < GROUPS; g++) begin : miss_page_group
-    (* keep *) logic [LANES-1:0][31:0] vpn_q;
-    (* keep *) logic [LANES-1:0][7:0]  asid_q;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      for (int k = 0; k < LANES; k++) begin
-        if (miss_valid[k]) begin
-          vpn_q[k] <= miss_vpn[32*k +: 32];
-          asid_q[k] <= miss_asid[8*k +: 8];
-        end
+      if (miss_valid[k]) begin
+        miss_q_vpn[k] <= miss_vpn[32*k +: 32];
+        miss_q_asid[k] <= miss_asid[8*k +: 8];
       end
     end
-
-    assign group_vpn[g] = vpn_q;
-    assign group_asid[g] = asid_q;
   end
 
-  // page compare, each entry against its group's copy
+  // page compare
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        lane_match[k][i] = ~state_free[i] & (entry_vpn[i] == group_vpn[i / GROUP_ENTRIES][k]) & (entry_asid[i] == group_asid[i / GROUP_ENTRIES][k]);
+        lane_match[k][i] = ~state_free[i] & (entry_vpn[i] == miss_q_vpn[k]) & (entry_asid[i] == miss_q_asid[k]);
       end
       lane_merge[k] = miss_q_valid[k] & |(lane_match[k] & (state_pending | state_walking));
       lane_late[k] = miss_q_valid[k] & |(lane_match[k] & state_late);
@@ -260,61 +237,38 @@ module tlb_tracker (
     end
   end
 
-  // saturating sum of two free counts, each a thermometer code whose bit n is set from n + 1 free entries up
-  function automatic logic [3:0] count_sum(input logic [3:0] low, input logic [3:0] high);
-    logic [3:0] sum;
-    sum[0] = low[0] | high[0];
-    sum[1] = low[1] | high[1] | (low[0] & high[0]);
-    sum[2] = low[2] | high[2] | (low[1] & high[0]) | (low[0] & high[1]);
-    sum[3] = low[3] | high[3] | (low[2] & high[0]) | (low[1] & high[1]) | (low[0] & high[2]);
-    return sum;
-  endfunction
-
   // free entries ranked lowest first, independent of the misses
-  // The counts are summed in a Kogge-Stone prefix four levels deep. A serial count stayed a chain of sixteen
-  // increments in the placed netlist, in the allocation path.
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      free_count[0][i] = {3'b000, state_free[i]};
-    end
-    for (int level = 0; level < 4; level++) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        if (i >= (1 << level)) begin
-          free_count[level + 1][i] = count_sum(free_count[level][i - (1 << level)], free_count[level][i]);
-        end else begin
-          free_count[level + 1][i] = free_count[level][i];
-        end
-      end
-    end
-
-    free_below[0] = '0;
-    for (int i = 1; i < ENTRIES; i++) begin
-      free_below[i] = free_count[4][i - 1];
-    end
-    free_exists = free_count[4][ENTRIES - 1];
-
-    for (int i = 0; i < ENTRIES; i++) begin
-      free_pick[i] = {LANES{state_free[i]}} & {free_below[i][2:0], 1'b1} & ~free_below[i];
-    end
-
+    logic [2:0] count;
+    count = '0;
+    free_exists = '0;
     for (int j = 0; j < LANES; j++) begin
       free_entry[j] = '0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        free_entry[j] = free_entry[j] | (4'(i) & {4{free_pick[i][j]}});
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      free_rank[i] = count;
+      for (int j = 0; j < LANES; j++) begin
+        if (state_free[i] && count == 3'(j)) begin
+          free_entry[j] = 4'(i);
+          free_exists[j] = 1'b1;
+        end
+      end
+      if (state_free[i] && count != 3'd4) begin
+        count = count + 3'd1;
       end
     end
   end
 
   // allocation, the n-th allocating lane takes the n-th free entry
   always_comb begin
-    lane_order_onehot[0] = 4'b0001;
-    for (int k = 1; k < LANES; k++) begin
-      lane_order_onehot[k] = lane_claim[k - 1] ? {lane_order_onehot[k - 1][2:0], 1'b0} : lane_order_onehot[k - 1];
-    end
+    logic [1:0] order;
+    order = '0;
     for (int k = 0; k < LANES; k++) begin
-      lane_order[k][1] = lane_order_onehot[k][2] | lane_order_onehot[k][3];
-      lane_order[k][0] = lane_order_onehot[k][1] | lane_order_onehot[k][3];
-      lane_alloc[k] = lane_claim[k] & (|(lane_order_onehot[k] & free_exists));
+      lane_order[k] = order;
+      lane_alloc[k] = lane_claim[k] & free_exists[order];
+      if (lane_claim[k]) begin
+        order = order + 2'd1;
+      end
     end
   end
 
@@ -324,13 +278,12 @@ module tlb_tracker (
       alloc_vpn[i] = '0;
       alloc_asid[i] = '0;
     end
-    // a picked entry implies free_exists, so the lane's claim stands in for lane_alloc
     for (int k = 0; k < LANES; k++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        alloc_lane[k][i] = lane_claim[k] & (|(lane_order_onehot[k] & free_pick[i]));
+        alloc_lane[k][i] = lane_alloc[k] & state_free[i] & (free_rank[i] == {1'b0, lane_order[k]});
         entry_alloc[i] = entry_alloc[i] | alloc_lane[k][i];
-        alloc_vpn[i] = alloc_vpn[i] | (group_vpn[i / GROUP_ENTRIES][k] & {32{alloc_lane[k][i]}});
-        alloc_asid[i] = alloc_asid[i] | (group_asid[i / GROUP_ENTRIES][k] & {8{alloc_lane[k][i]}});
+        alloc_vpn[i] = alloc_vpn[i] | (miss_q_vpn[k] & {32{alloc_lane[k][i]}});
+        alloc_asid[i] = alloc_asid[i] | (miss_q_asid[k] & {8{alloc_lane[k][i]}});
       end
     end
   end
@@ -687,13 +640,5 @@ module tlb_tracker (
   alloc_under_open_gate: assert property (@(posedge clk) disable iff (reset) (entry_alloc & ~entry_enable) == 16'd0);
   one_turn_result: assert property (@(posedge clk) disable iff (reset) !((|lane_turn_hit) && (|lane_turn)));
   reserved_port_busy: assert property (@(posedge clk) disable iff (reset) !reserve_valid || !turn_idle);
-
-  // The page copies are not reset. Each must equal group 0's copy whenever its lane's miss is valid, since only
-  // then is it read.
-  for (genvar g = 1; g < GROUPS; g++) begin : copy_check
-    for (genvar k = 0; k < LANES; k++) begin : lane
-      copy_equal: assert property (@(posedge clk) disable iff (reset) !miss_q_valid[k] || ((group_vpn[g][k] == group_vpn[0][k]) && (group_asid[g][k] == group_asid[0][k])));
-    end
-  end
 
 endmodule

@@ -354,51 +354,6 @@ runs are told in history.rst.
      - -
      - 0 (sign-off deck and router)
      - 16,059
-   * - wire RC fitted to release 1.1's extraction (calibration.rst)
-     - release 1.1's 7_groute.odb, 8_route.odb and 8_route.spef
-     - global-route estimate, checked on the fitted database
-     - -20.45 ps (estimate; -3.52 ps with the platform's RC, -85.41 ps extracted)
-     - -
-     - +1.31 ps (estimate)
-     - -
-     - -
-     - -
-   * - run10: one clock tree, page copies, fitted RC (run10.rst)
-     - 858215c (flow), 6fb8ccd (tracker)
-     - clock tree, stopped in repair
-     - -197.90 ps (placement estimate, before repair)
-     - -34,178 ps
-     - -145.29 ps
-     - -
-     - -
-     - 16,128
-   * - swap stage with full hold judgement on release 1.1's 9_eco.odb (eco_incremental.rst)
-     - 26b9103
-     - swap
-     - +5.02 ps (flow extraction)
-     - 0
-     - +5.46 ps
-     - -
-     - -
-     - -
-   * - run11: the clock stage on the M5 clock estimate (run10.rst)
-     - b31e3dc (flow), 6fb8ccd (tracker)
-     - clock tree repair, stopped in legalization (DPL-0036, one hold buffer)
-     - +5.51 ps (placement estimate, after repair)
-     - 0
-     - +10.01 ps
-     - -
-     - -
-     - -
-   * - run12: the reservation mend on the 1.2 flow (run12.rst)
-     - d3e6cff, d339911 (clock stage)
-     - global route, stopped: 773 gcells of overflow after twenty extra iterations in a separate route
-     - +2.95 ps (placement estimate, clock stage after repair)
-     - 0
-     - +6.93 ps
-     - 2,932 (five extra iterations, stage settings)
-     - -
-     - 16,456
    * - release 1.1.1: ``make signoff`` stages of the branch release-1.1, then its sign-off run (runs/release111.rst)
      - 3d40d17 (design), a61957a (flow with the closing stage)
      - sign-off: SIGNOFF OPEN, 27 groups passed, setup at SS open; own checks 7 of 7

@@ -128,21 +128,6 @@ CI times
    * - 34c269b
      - 964 s
      - 15
-   * - 5458f29
-     - 1,036 s
-     - 15
-   * - 0c5087f (release 1.2 in progress)
-     - 950 s
-     - 15, beside a probe of eight threads and an ECO route test of three
-   * - 0bddb40 (with the post-route stages' review fixes)
-     - 1,069 s
-     - 7, beside run11's clock stage on the other eight
-   * - fe80cd9 (legalization reach of 100 um)
-     - 854 s
-     - 15
-   * - 11ca15b (reservation mend, shift mode with scan_en free, reservation case in the directed run)
-     - 892 s
-     - 5, beside run12's clock stage on the other eight
 
 The critical path is synthesis (303 to 347 s), floorplan, grid and scan (267 s), global placement (to 767 to 876 s
 from the start) and the early sign-off run (148 to 218 s). The function step (580 s) and the scan flushes run beside

@@ -5,7 +5,7 @@ source [file join $project_root flow timing.tcl]
 # PROBE_DB names the database, PROBE_SDC the shift constraints, PROBE_OUT the report. Clocks are propagated on a
 # database with a clock tree and ideal before it, and parasitics are the placement estimate.
 read_db $::env(PROBE_DB)
-read_wire_rc
+source [file join $platform_dir setRC.tcl]
 set ::clock_tree_built [expr {[llength [[[[ord::get_db_block] findBTerm clk] getNet] getITerms]] == 1}]
 estimate_parasitics -placement
 read_sdc $::env(PROBE_SDC)

@@ -17,52 +17,38 @@ north band, and the two bus stages (dark green) in the west and east columns.
 
 ## Status
 
-Release 1.1 passed the sign-off command and is tagged. `make signoff SIGNOFF_JOBS=8` in a clean clone of 20bd36b gave
-SIGNOFF PASS (28 groups passed) and the project's own checks after it passed 7 of 7; `signoff run
-signoff/pokhara_tlb.toml --release` on the same build, at 27ef4a2 with that run's runs/signoff.csv, gave SIGNOFF PASS
-with 29 groups passed, the record check among them (runs/release11.rst). It builds from its commit, 6d91510.
+Release 1.1.1 is not signed off: its sign-off gave SIGNOFF OPEN, with setup at SS 1.40 ps short on three tracker
+endpoints and every other check passed. It is release 1.1 with one RTL mend and one constraint change, laid out again
+from synthesis with release 1.1's flow and three flow changes: global route and every stage after it on 14 threads
+(2ac76fe), an ECO repair that removes no buffer (f1ca743), and a closing stage of threshold-voltage swaps in place
+between the fix and final stages (a61957a, flow/close.tcl). The two changes:
 
-Release 1.1 has two faults, both mended on main and on the branch release-1.1:
+- a reserved miss that hits in a bank ends the tracker's reservation and turn (Interface, Walks). In release 1.1 such
+  a miss kept the reservation, and no other miss could take a freed entry again, so the block hung after the
+  shared cache was enabled again while the tracker was full. The directed run's last case builds that hang and
+  fails on release 1.1's tracker (`make bench-reservation-fails`);
+- the shift mode leaves `scan_en` free, so that sign-off times the 9,104 registers behind the clock gates and the
+  scan-enable tree into every scan flop and clock gate against the 40% input-delay budget (48,724 hold endpoints in
+  shift against 32,807 in func). In that mode the reset pins reach the synchronous resets through the test-mode
+  bypass; the sign-off configuration lists that as a crossing of scheme `other`, which the command takes on its reason
+  and does not verify.
 
-- a reserved miss that hits in a bank kept the tracker's reservation, and no other miss could take a freed entry
-  again, so the block hung after the shared cache was enabled again while the tracker was full. The reservation and
-  its turn now end whenever the reserved lookup stops needing an entry, a bank hit included (Interface, Walks). The
-  directed run's last case builds the hang, once after a `CTRL` write and once after a register-port reset, and
-  `make bench-reservation-fails` shows it failing on release 1.1's tracker;
-- its shift mode held `scan_en` at 1, and OpenSTA passes no edge through a clock gate whose test enable is held high,
-  so its sign-off timed neither the 9,104 registers behind the clock gates nor the scan-enable tree. The shift mode
-  now leaves `scan_en` free (runs/run12.rst, Shift mode).
+`make signoff` of a61957a builds the signed-off database from a clean checkout. Its sign-off run and own checks were
+run by hand with the same commands on that build: `signoff run signoff/pokhara_tlb.toml -j 8 --record` in a clone of
+a61957a gave SIGNOFF OPEN (27 groups passed, slack open on its one signoff/pending row), and the seven own checks
+passed 7 of 7 (runs/release111.rst).
 
-Release 1.1.1 is release 1.1 with these two changes alone, laid out again from synthesis on the branch release-1.1
-(merged into main's history with main's tree kept), with three flow changes: global route and after on 14 threads,
-an ECO repair that removes no buffer, and a closing stage of threshold-voltage swaps in place after the fix stage.
-It is not signed off: `signoff run signoff/pokhara_tlb.toml -j 8 --record` on the database that `make signoff` of
-a61957a builds gave SIGNOFF OPEN, with 27 groups passed and setup at SS 1.40 ps short on three tracker endpoints,
-which stands in that commit's signoff/pending with its cause; the project's own checks passed 7 of 7. Every hold
-check passed in both modes, and the shift mode now times the gated registers and the scan-enable tree
-(runs/release111.rst, with the layout picture runs/release111_units.png).
-
-Release 1.2 on main is not signed off and is on hold. Its aim is timing margin from the causes that release 1.1's
-database shows (runs/release11_open_items.txt). So far it holds:
-
-- the tracker's free-entry ranking as a parallel prefix, and a copy of the miss page for each group of four entries,
-  proven equal to release 1.1's tracker with the reservation mend (`make tracker-equiv`, runs/tracker_copies.rst);
-- the wire RC of the placement and global-route estimates fitted to release 1.1's extraction (runs/calibration.rst);
-- the outline and macro row held at release 1.1's, and the tracker placed as one region in the north band;
-- a clock stage that builds one tree for each clock from a root cell at the port, with the gates lifted up the shared
-  trunk, and holds the tree from later repair (runs/run10.rst, runs/run12.rst);
-- post-route stages that route only the nets they change and judge swaps by a full hold analysis
-  (runs/eco_incremental.rst).
-
-run12, the mend on this flow, passed the clock stage (+2.95 ps setup at SS, +6.93 ps hold at FF on the placement
-estimate) but its global route did not converge: 773 gcells of overflow after twenty extra iterations, at the macro
-edges beside the channels (runs/run12.rst). Main's `make signoff` therefore stops in global route.
+| tag | commit | state |
+|---|---|---|
+| `v1.0` | 99cbaec | not signed off: setup, port-register skew and slew missed (runs/history.rst) |
+| `v1.1` | 6d91510 | signed off: `make signoff` of 20bd36b and `--release` of 27ef4a2 passed; has the two faults above |
+| `v1.1.1` | a61957a | not signed off: SIGNOFF OPEN, setup at SS -1.40 ps pending |
 
 ## Targets and results
 
-Every figure comes from release 1.1.1's sign-off run on a61957a's database (runs/release111.rst) unless the last
-column names another run. Paths through the macros rest on the memory's typical-only view with a 10% derate, so
-those figures are estimates.
+Every figure comes from release 1.1.1's sign-off run on a61957a's database (runs/release111.rst, Sign-off of the
+closing stage's final database) unless the last column names another run. Paths through the macros rest on the
+memory's typical-only view with a 10% derate, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -85,46 +71,29 @@ those figures are estimates.
 | planned size | about 47,000 placed instances | 107,815 standard cells after the closing stage (taps and fill aside) | final stage |
 
 The synthesized netlist is about twice the planned size even with four micro-cache entries, with the function
-neither cut nor padded (doc/plan.rst, First synthesis). The run table is runs/README.rst, and runs/run9.rst tells how
-the closure was reached.
+neither cut nor padded (doc/plan.rst, First synthesis). The run table is runs/README.rst.
 
 ## Closed and open
 
-Open in release 1.1.1: setup at SS, -1.40 ps on `gen_entry[2].replay_q` and -0.58 and -0.30 ps on two page
-registers of entry 14, all from the miss-page registers, pending with its cause. The closing stage's swaps are spent
-on these paths, and a version that resized their buffers with only their nets routed again left 55 router
-violations (runs/release111.rst). The crossing of the reset pins in shift through the test-mode bypass is listed
-with scheme `other`, which the sign-off command does not verify. Hold at FF is +4.0 ps. The reservation case's check
-that the retried miss, and not the port's younger miss, holds the reservation is indirect: the bench cannot see the
-reservation, and the case would pass without building it if the port's retry timing changed.
+Closed: the specification and interface (doc/), the RTL at full size with the reservation mend, the protocol models
+(`make model`), the testbench with twelve runs and the reservation case, coverage and mutants, both modes'
+constraints with `scan_en` free in shift, the flow from synthesis to GDS with the ECO, swap, fix and closing stages,
+the hand-off views with their read-back, and the project's own checks (scan flush, four-state reset check, SLVT
+share, floorplan, static drop set-up, memories), each seen to fail on a bad input.
 
-Closed in release 1.1: the specification and interface (doc/), the RTL at full size, the protocol models (`make model`), the
-testbench with twelve runs, coverage and mutants, both modes' constraints (the shift mode without the gated registers, mended
-since), the flow from synthesis to GDS with the
-ECO, swap and fix stages, the hand-off views with their read-back, and the project's own checks (scan flush, four-state
-reset check, SLVT share, floorplan, static drop set-up, memories), each seen to fail on a bad input. signoff/pending
-is empty.
+Open, each with its figure:
 
-Open in release 1.1, each with its figure (read at SS by scripts/probes/open_items.tcl on the released database,
-runs/release11_open_items.txt), and where release 1.2 stands on it:
-
-- the clock tree parts at the clock port, with no common cell after the port (6,607 free registers at 429.0 ps and
-  9,104 gated at 443.1 ps). Release 1.2's one tree has a single root cell at the port and gave the worst path 19.11 ps
-  of reconvergence credit on its placement. Setup before repair is -139.5 ps against release 1.1's -89.2 ps; the
-  stage's repair reached +5.5 ps on the placement estimate with 3,832 hold buffers (release 1.1: 5,989), then stopped
-  on one hold buffer that the legalizer could not reach (run11), so no routed run has the tree yet (runs/run10.rst);
-- the port registers, 57.8 ps from the mean arrival at SS (release 1.2's aim: 30 ps). Release 1.2's tree gives 28.0 ps
-  at SS and 25.8 ps at FF on the placement estimate; the routed figure is still to come (doc/design_review.rst,
-  row 43);
-- the tracker's miss page reaches the comparators through up to ten repeaters (270.6 ps on the worst path). The page
-  copies are in release 1.2 but not yet in a routed run;
-- global route estimates setup 85 ps kinder than extraction at SS. The fitted RC closes 17 ps of that on release 1.1's
-  database; most of the rest is coupling, which no per-layer value captures (runs/calibration.rst);
-- the swap stage's hold floor (row 37) and the ECO stage's full reroute (row 38, 8,623 s): both are reworked in release
-  1.2 (runs/eco_incremental.rst), and the ECO's own routing is not yet shown to end on a routed database;
-- the flow takes 11.9 hours on eight threads (42,954 s, runs/run9.rst; release 1.2's aim: 4 hours);
-- the clock nets' slew after the tree is reshaped is neither repaired nor checked (row 47);
-- the parity check's upper bound is loose and its micro-cache model ignores evictions (row 39).
+- setup at SS, -1.40 ps on `gen_entry[2].replay_q` and -0.58 and -0.30 ps on two page registers of entry 14, all
+  from the miss-page registers (signoff/pending). About 400 ps of these paths carries one miss-page register over the
+  tracker; the closing stage's swaps are spent on them, and resizing their buffers with only their nets routed again
+  left 55 router violations that taking up the neighbours' wires did not clear (runs/release111.rst). Release 1.2 on
+  main holds a copy of the miss page for each group of four entries for this path, not part of release 1.1.1;
+- the crossing of the reset pins in shift through the test-mode bypass is listed with scheme `other`, which the
+  sign-off command does not verify;
+- hold at FF is +4.0 ps, the closing stage's launch-clock swap having taken 1.3 ps of it;
+- the clock tree parts at the clock port, with no common cell after the port (runs/release11_open_items.txt);
+- the ECO stage routes every net again, and the whole flow takes about eleven hours (runs/release111.rst);
+- the parity check's upper bound is loose and its micro-cache model ignores evictions (doc/design_review.rst, row 39).
 
 ## Tools
 
@@ -139,6 +108,6 @@ Icarus Verilog, KLayout, Python 3, Tcl and Debian's `rumur` (for `make model`).
 This runs `make ci`: the bench, coverage and mutants through the sign-off command, the flow through global placement
 on 8 threads, the floorplan and memory checks, an early sign-off run on the placed database, and the scan flush,
 four-state reset check and SLVT share, each with a bad-input run, side by side on at most 15 threads. A clean clone
-of fe80cd9 took 854 s on this 15-core machine (13 of 13 passed). `make signoff` builds everything from a clean checkout to GDS and the
+of 34c269b took 964 s on this 15-core machine. `make signoff` builds everything from a clean checkout to GDS and the
 views, runs the sign-off command and the own checks, and keeps a stage whose inputs are unchanged. The history of
 runs, releases and CI times is in runs/history.rst.
