@@ -128,6 +128,9 @@ CI times
    * - 34c269b
      - 964 s
      - 15
+   * - e6384f6
+     - 549 s
+     - 7, beside a clean-checkout ``make signoff`` (synthesis to global placement)
 
 The critical path is synthesis (303 to 347 s), floorplan, grid and scan (267 s), global placement (to 767 to 876 s
 from the start) and the early sign-off run (148 to 218 s). The function step (580 s) and the scan flushes run beside

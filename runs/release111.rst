@@ -2,7 +2,7 @@ Release 1.1.1: the reservation mend and the shift mode with scan_en free
 =========================================================================
 
 Release 1.1.1 is release 1.1 (6d91510) with two changes and their tests, laid out again from synthesis with release
-1.1's flow. Its sign-off run has not ended yet, so it is not signed off.
+1.1's flow. Its sign-off gave SIGNOFF OPEN, with setup at SS 1.40 ps short, so it is not signed off.
 
 Changes
 -------
@@ -171,9 +171,8 @@ against about 1,610 ps required. The worst path of the report:
 - after the compare and the free-entry choice, an OR3x4 with 43 loads (79.2 ps) and an AND3x4 behind a 139.4 ps wire
   bring it to the entry register at 1,721.1 ps against 1,625.1 ps required.
 
-About 400 ps of the path is distribution of one register across the tracker. Release 1.2 on main holds a copy of
-the miss page for each group of four entries, proven equal to this tracker (``make tracker-equiv``), for this path;
-it is not part of release 1.1.1.
+About 400 ps of the path is distribution of one register across the tracker. Release 1.2's unfinished work
+(68f853c and before) held a copy of the miss page for each group of four entries for this path; it is not part of release 1.1.1, and its flow did not pass global route.
 
 The swap stage (flow/swap.tcl, 14 threads) then ran on the ECO's database. Its log at 15:31 UTC, with the stage still
 in its third pass:
@@ -337,3 +336,18 @@ func mode's 32,807).
 The worst path now starts at ``miss_q_vpn[0][22]``, an LVT register, through an LVT XNOR2x2. A working copy of the
 closing stage that tries every cell again in each round (not committed) gave the same -1.40 ps on the estimate after
 92 trials, so the swaps in place are spent on these paths.
+
+One command from a clean checkout
+---------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` on a clean clone of e6384f6 (main with release 1.1.1's tree), with build/ a link to
+an empty folder, on CPUs 0 to 13 of a new 15-core machine, started at 14:33 UTC on 2026-12-29. Its stage times
+(build/signoff/times.txt and build/flow/logs/times.txt) and figures follow as the stages end.
+
+.. code-block:: none
+
+   1_synth 129 s
+   2_floorplan 16 s
+   3_pdn 74 s
+   4_scan 40 s
+   5_1_global_place 395 s

@@ -33,16 +33,19 @@ between the fix and final stages (a61957a, flow/close.tcl). The two changes:
   bypass; the sign-off configuration lists that as a crossing of scheme `other`, which the command takes on its reason
   and does not verify.
 
-`make signoff` of a61957a builds the signed-off database from a clean checkout. Its sign-off run and own checks were
-run by hand with the same commands on that build: `signoff run signoff/pokhara_tlb.toml -j 8 --record` in a clone of
-a61957a gave SIGNOFF OPEN (27 groups passed, slack open on its one signoff/pending row), and the seven own checks
-passed 7 of 7 (runs/release111.rst).
+`make signoff` builds the database from a clean checkout to GDS and the views, then runs the sign-off command and
+the own checks, in one command. The figures below come from a sign-off run on a61957a's final database, whose
+stages were built by `make signoff` and kept by their input hashes, with the sign-off run and the seven own checks
+started by hand with the same commands (runs/release111.rst). A run of `make signoff` in one command on a clean
+checkout of e6384f6 is recorded in runs/release111.rst (One command from a clean checkout).
 
-| tag | commit | state |
+Releases are named by commit; a clone of main carries no tags.
+
+| release | commit | state |
 |---|---|---|
-| `v1.0` | 99cbaec | not signed off: setup, port-register skew and slew missed (runs/history.rst) |
-| `v1.1` | 6d91510 | signed off: `make signoff` of 20bd36b and `--release` of 27ef4a2 passed; has the two faults above |
-| `v1.1.1` | a61957a | not signed off: SIGNOFF OPEN, setup at SS -1.40 ps pending |
+| 1.0 | 99cbaec | not signed off: setup, port-register skew and slew missed (runs/history.rst) |
+| 1.1 | 6d91510 | signed off: `make signoff` of 20bd36b and `--release` of 27ef4a2 passed; has the two faults above |
+| 1.1.1 | a61957a | not signed off: SIGNOFF OPEN, setup at SS -1.40 ps pending |
 
 ## Targets and results
 
@@ -86,8 +89,9 @@ Open, each with its figure:
 - setup at SS, -1.40 ps on `gen_entry[2].replay_q` and -0.58 and -0.30 ps on two page registers of entry 14, all
   from the miss-page registers (signoff/pending). About 400 ps of these paths carries one miss-page register over the
   tracker; the closing stage's swaps are spent on them, and resizing their buffers with only their nets routed again
-  left 55 router violations that taking up the neighbours' wires did not clear (runs/release111.rst). Release 1.2 on
-  main holds a copy of the miss page for each group of four entries for this path, not part of release 1.1.1;
+  left 55 router violations that taking up the neighbours' wires did not clear (runs/release111.rst). A copy of the
+  miss page for each group of four entries, tried for this path in the history before e6384f6 (68f853c), is not part
+  of this design: that tree's `make signoff` stopped in global route, leaving 133 congested gcells;
 - the crossing of the reset pins in shift through the test-mode bypass is listed with scheme `other`, which the
   sign-off command does not verify;
 - hold at FF is +4.0 ps, the closing stage's launch-clock swap having taken 1.3 ps of it;
@@ -108,6 +112,6 @@ Icarus Verilog, KLayout, Python 3, Tcl and Debian's `rumur` (for `make model`).
 This runs `make ci`: the bench, coverage and mutants through the sign-off command, the flow through global placement
 on 8 threads, the floorplan and memory checks, an early sign-off run on the placed database, and the scan flush,
 four-state reset check and SLVT share, each with a bad-input run, side by side on at most 15 threads. A clean clone
-of 34c269b took 964 s on this 15-core machine. `make signoff` builds everything from a clean checkout to GDS and the
+of e6384f6 took 549 s on 7 cores of a 15-core machine, beside a `make signoff` on the other eight (runs/history.rst). `make signoff` builds everything from a clean checkout to GDS and the
 views, runs the sign-off command and the own checks, and keeps a stage whose inputs are unchanged. The history of
 runs, releases and CI times is in runs/history.rst.
