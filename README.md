@@ -9,7 +9,7 @@ own 100 MHz clock carries the enables, the cluster number, parity injection and 
 pipeline stages of the memory controller's 576-bit read-return bus from its west edge to its east edge. It is
 implemented flat on ASAP7 at 800 MHz, 108,000 cells on a die of 262.2 by 188.5 um.
 
-![routed block, each unit in a colour of its own](runs/run9_units.png)
+![routed block of release 1.1.1 after the closing stage, each unit in a colour of its own](runs/release111_units.png)
 
 The eight macros sit in the middle row with the banks' logic in the channels between them, the engine ports (green)
 and crossbars (yellow) in the south band, the tracker (magenta) and the invalidation and register units (red) in the
