@@ -355,10 +355,13 @@ an empty folder, on CPUs 0 to 13 of a new 15-core machine, started at 14:33 UTC 
    6_cts 3753 s
    7_groute 4577 s
    8_route 2287 s
+   9_eco_placed 1535 s
+   9_eco 2484 s
 
 The clock stage repeated the earlier runs' figures (build/flow/reports/6_cts_timing.rpt): -79.58 ps of setup at SS
 before repair, 102,313 standard cells after it. Global route, on 14 threads from here on, repeated them too:
 -152.97 ps of setup at SS before repair, -31.19 ps (TNS -1,603.6 ps) after two rounds, +18.84 ps of hold at SS and
 +6.06 ps at FF, 106,609 standard cells, and no overflow; 133 congested gcells stopped release 1.2's tree here.
 
-Detailed route wrote a database byte for byte equal to the earlier runs' (8_route.odb, md5 21d86482).
+Detailed route wrote a database byte for byte equal to the earlier runs' (8_route.odb, md5 21d86482). The ECO stage extracted the earlier run's figures again
+(build/flow/reports/9_eco_timing.rpt): -95.97 ps of setup at SS, +7.87 ps of hold at FF, 107,815 standard cells.
