@@ -357,6 +357,10 @@ an empty folder, on CPUs 0 to 13 of a new 15-core machine, started at 14:33 UTC 
    8_route 2287 s
    9_eco_placed 1535 s
    9_eco 2484 s
+   9_swap 1246 s
+   9_fix 249 s
+   9_close_extract 65 s
+   9_close 502 s
 
 The clock stage repeated the earlier runs' figures (build/flow/reports/6_cts_timing.rpt): -79.58 ps of setup at SS
 before repair, 102,313 standard cells after it. Global route, on 14 threads from here on, repeated them too:
@@ -365,3 +369,6 @@ before repair, 102,313 standard cells after it. Global route, on 14 threads from
 
 Detailed route wrote a database byte for byte equal to the earlier runs' (8_route.odb, md5 21d86482). The ECO stage extracted the earlier run's figures again
 (build/flow/reports/9_eco_timing.rpt): -95.97 ps of setup at SS, +7.87 ps of hold at FF, 107,815 standard cells.
+The swap stage again put 936 cells to SLVT in place (915 on setup paths, 21 clock buffers), and the closing stage
+made the same six swaps to -1.40 ps (TNS -2.3 ps) of setup at SS, +6.50 ps of hold at SS and +4.02 ps at FF, with
+the port registers 46.2 ps from their clock's mean (build/flow/logs/9_close.log).
