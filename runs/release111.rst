@@ -361,6 +361,7 @@ an empty folder, on CPUs 0 to 13 of a new 15-core machine, started at 14:33 UTC 
    9_fix 249 s
    9_close_extract 65 s
    9_close 502 s
+   final 672 s
 
 The clock stage repeated the earlier runs' figures (build/flow/reports/6_cts_timing.rpt): -79.58 ps of setup at SS
 before repair, 102,313 standard cells after it. Global route, on 14 threads from here on, repeated them too:
@@ -372,3 +373,28 @@ Detailed route wrote a database byte for byte equal to the earlier runs' (8_rout
 The swap stage again put 936 cells to SLVT in place (915 on setup paths, 21 clock buffers), and the closing stage
 made the same six swaps to -1.40 ps (TNS -2.3 ps) of setup at SS, +6.50 ps of hold at SS and +4.02 ps at FF, with
 the port registers 46.2 ps from their clock's mean (build/flow/logs/9_close.log).
+The final stage extracted -1.40 ps (TNS -2.3 ps) of setup and +6.50 ps of hold at SS, +4.02 ps of hold at FF and
+107,815 standard cells, as before. build/signoff/times.txt of the run, through the views (each stage as make ran
+it, so a little longer than its own line above):
+
+.. code-block:: none
+
+   == make signoff 2026-12-29T14:33:23Z e6384f6
+   synth 130 s pass
+   floorplan 17 s pass
+   pdn 74 s pass
+   scan 41 s pass
+   global-place 396 s pass
+   place 702 s pass
+   cts 3754 s pass
+   groute 4579 s pass
+   route 2289 s pass
+   eco 4021 s pass
+   swap 1250 s pass
+   fix 253 s pass
+   close 570 s pass
+   final 675 s pass
+   views 736 s pass
+
+From synthesis to the views the run took 19,487 s. The sign-off command (``-j 8``) started at 20:02 UTC, followed by
+the seven own checks.

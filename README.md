@@ -96,7 +96,8 @@ Open, each with its figure:
   sign-off command does not verify;
 - hold at FF is +4.0 ps, the closing stage's launch-clock swap having taken 1.3 ps of it;
 - the clock tree parts at the clock port, with no common cell after the port (runs/release11_open_items.txt);
-- the ECO stage routes every net again, and the whole flow takes about eleven hours (runs/release111.rst);
+- the ECO stage routes every net again; the flow from synthesis to the views took 19,487 s (5.4 hours) in the
+  one-command run of e6384f6, 8 threads to placement and the clock stage and 14 from global route (runs/release111.rst);
 - the parity check's upper bound is loose and its micro-cache model ignores evictions (doc/design_review.rst, row 39).
 
 ## Tools
