@@ -398,3 +398,8 @@ it, so a little longer than its own line above):
 
 From synthesis to the views the run took 19,487 s. The sign-off command (``-j 8``) started at 20:02 UTC, followed by
 the seven own checks.
+
+At 21:48 UTC the sign-off run had passed lock, size, structure, design, equiv, bench, placement, coverage, crossings,
+grid, lvs, macros, gatesim, rtl, drc, mutants, power, ir, parasitics, electrical and corners, with slack open on its
+one pending row (35 of 36 items passed) and frozen, rebuilt and antenna not applicable; the timing audit was still
+running.
