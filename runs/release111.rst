@@ -403,3 +403,14 @@ At 21:48 UTC the sign-off run had passed lock, size, structure, design, equiv, b
 grid, lvs, macros, gatesim, rtl, drc, mutants, power, ir, parasitics, electrical and corners, with slack open on its
 one pending row (35 of 36 items passed) and frozen, rebuilt and antenna not applicable; the timing audit was still
 running.
+
+The sign-off run ended after 7,816 s (signoff-run 7816 s pass in build/signoff/times.txt) with the earlier run's
+verdict and figures:
+
+.. code-block:: none
+
+   SIGNOFF OPEN pokhara_tlb (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup/func/SS: -0.001402 ns, u_tracker/miss_q_vpn[0][22]$_DFFE_PP_/QN to u_tracker/gen_entry[2].replay_q$_SDFF_PP0_/D; 3 of 32815 endpoints miss  [open]
+   figures: setup_slack_ns=-0.001402 hold_slack_ns=0.004018 power_mw=70.564 cell_area_um2=16074 timed_endpoints=83397
+
+Its --record wrote a runs/signoff.csv equal to the committed one. The seven own checks ran after it.

@@ -36,8 +36,10 @@ between the fix and final stages (a61957a, flow/close.tcl). The two changes:
 `make signoff` builds the database from a clean checkout to GDS and the views, then runs the sign-off command and
 the own checks, in one command. The figures below come from a sign-off run on a61957a's final database, whose
 stages were built by `make signoff` and kept by their input hashes, with the sign-off run and the seven own checks
-started by hand with the same commands (runs/release111.rst). A run of `make signoff` in one command on a clean
-checkout of e6384f6 is recorded in runs/release111.rst (One command from a clean checkout).
+started by hand with the same commands (runs/release111.rst). `make signoff` in one command on a clean
+checkout of e6384f6 built the same database (every stage's figures equal) and its sign-off run gave the same
+SIGNOFF OPEN and figures, in 19,487 s to the views and 7,816 s of sign-off (runs/release111.rst, One command from a
+clean checkout).
 
 Releases are named by commit; a clone of main carries no tags.
 
