@@ -38,7 +38,7 @@ the own checks, in one command. The figures below come from a sign-off run on a6
 stages were built by `make signoff` and kept by their input hashes, with the sign-off run and the seven own checks
 started by hand with the same commands (runs/release111.rst). `make signoff` in one command on a clean
 checkout of e6384f6 built the same database (every stage's figures equal) and its sign-off run gave the same
-SIGNOFF OPEN and figures, in 19,487 s to the views and 7,816 s of sign-off (runs/release111.rst, One command from a
+SIGNOFF OPEN and figures, in 19,487 s to the views and 7,816 s of sign-off, and its seven own checks passed (runs/release111.rst, One command from a
 clean checkout).
 
 Releases are named by commit; a clone of main carries no tags.
